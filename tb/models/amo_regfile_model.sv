@@ -18,23 +18,25 @@ module amo_regfile_model #(
   logic [63:0] rows [ROWS];
   logic        faulty;
 
-  // Find a digit after a prefix in this instance's path
-  function automatic int digit_after(string path, string prefix);
-    for (int i = 0; i + prefix.len() < path.len(); i++) begin
-      if (path.substr(i, i + prefix.len() - 1) == prefix) begin
-        byte c = path.getc(i + prefix.len());
-        if (c >= "0" && c <= "9")
-          return int'(c) - 48;
-      end
-    end
-    return -1;
-  endfunction
-
-  function automatic bit contains(string path, string word);
+  // Find the last place of a word in this instance's path
+  function automatic int last_index(string path, string word);
+    int found;
+    found = -1;
     for (int i = 0; i + word.len() <= path.len(); i++)
       if (path.substr(i, i + word.len() - 1) == word)
-        return 1;
-    return 0;
+        found = i;
+    return found;
+  endfunction
+
+  // Read the digit that follows a word, or -1
+  function automatic int digit_at(string path, int place);
+    byte c;
+    if (place < 0 || place >= path.len())
+      return -1;
+    c = path.getc(place);
+    if (c >= "0" && c <= "9")
+      return int'(c) - 48;
+    return -1;
   endfunction
 
   // Select the faulty memory from plusargs
@@ -43,15 +45,23 @@ module amo_regfile_model #(
     int    fault_memory;
     int    bank;
     int    memory;
+    int    word_place;
+    int    waiter_place;
+    int    barrier_place;
     string path;
 
     path = $sformatf("%m");
     faulty = 0;
-    bank = digit_after(path, "u_bank");
-    memory = digit_after(path, "u_word");
-    if (contains(path, "u_waiter"))
+    bank = digit_at(path, last_index(path, "u_bank") + 6);
+    word_place = last_index(path, "u_word");
+    waiter_place = last_index(path, "u_waiter");
+    barrier_place = last_index(path, "u_barrier");
+    memory = -1;
+    if (word_place > waiter_place && word_place > barrier_place)
+      memory = digit_at(path, word_place + 6);
+    else if (waiter_place > barrier_place)
       memory = 4;
-    if (contains(path, "u_barrier"))
+    else if (barrier_place >= 0)
       memory = 5;
     if ($value$plusargs("fault_bank=%d", fault_bank) && $value$plusargs("fault_memory=%d", fault_memory))
       faulty = (bank == fault_bank) && (memory == fault_memory);
