@@ -33,7 +33,7 @@ module amo_regfile_model #(
     byte c;
     if (place < 0 || place >= path.len())
       return -1;
-    c = path.getc(place);
+    c = path[place];
     if (c >= "0" && c <= "9")
       return int'(c) - 48;
     return -1;

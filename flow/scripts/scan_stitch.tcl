@@ -1,0 +1,187 @@
+# Scan chain stitching
+# Usage: set ::scan_chain_count (chains, at most 300 flops each) and ::scan_report_file (report path), then source after global placement (POST_GLOBAL_PLACE_TCL) in a block with ports scan_in[N-1:0] and scan_out[N-1:0] whose flops went through scan_swap.tcl.
+
+# Run in a scope of its own, so that the caller's variables are left alone
+apply {{} {
+  set block [ord::get_db_block]
+  set chain_count $::scan_chain_count
+  set max_length 300
+
+  # Find the row grid
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_bottom [[$block getCoreArea] yMin]
+
+  # Collect the scan flops of each clock with their serpentine keys
+  set clock_roots [dict create]
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      error "scan_stitch: [$inst getName] is not placed"
+    }
+
+    # Trace the clock back through buffers and clock gates to its port
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock_name [$clock_net getName]
+    if {![dict exists $clock_roots $clock_name]} {
+      set net $clock_net
+      set root ""
+      for {set depth 0} {$root == "" && $depth < 100} {incr depth} {
+        set ports [$net getBTerms]
+        set driver [$net getFirstOutput]
+        if {[llength $ports] > 0} {
+          set root [[lindex $ports 0] getName]
+        } elseif {$driver == "NULL"} {
+          set root [$net getName]
+        } else {
+          set driver_inst [$driver getInst]
+          set driver_master [[$driver_inst getMaster] getName]
+          if {[string match ICG* $driver_master]} {
+            set net [[$driver_inst findITerm CLK] getNet]
+          } elseif {[string match BUF* $driver_master]} {
+            set net [[$driver_inst findITerm A] getNet]
+          } else {
+            set root [$net getName]
+          }
+        }
+      }
+      dict set clock_roots $clock_name $root
+    }
+    set root [dict get $clock_roots $clock_name]
+
+    # Run even rows left to right and odd rows right to left
+    lassign [$inst getLocation] x y
+    set row [expr {($y - $core_bottom) / $row_height}]
+    if {$row % 2} {
+      set x [expr {-$x}]
+    }
+    dict lappend flops $root [list $row $x $inst]
+  }
+
+  # Give each clock the chains that the length limit needs, then the rest to the longest chains
+  # Chains never mix clocks, because the trees are not balanced against each other for shift.
+  set roots [lsort [dict keys $flops]]
+  set allocation [dict create]
+  set used 0
+  foreach root $roots {
+    set count [llength [dict get $flops $root]]
+    set chains [expr {($count + $max_length - 1) / $max_length}]
+    dict set allocation $root $chains
+    incr used $chains
+  }
+  if {$used > $chain_count} {
+    error "scan_stitch: $used chains needed at one clock and at most $max_length flops a chain, $chain_count given"
+  }
+  while {$used < $chain_count} {
+    set longest ""
+    set longest_length 0.0
+    foreach root $roots {
+      set count [llength [dict get $flops $root]]
+      set chains [dict get $allocation $root]
+      if {$chains < $count && double($count) / $chains > $longest_length} {
+        set longest $root
+        set longest_length [expr {double($count) / $chains}]
+      }
+    }
+    if {$longest == ""} {
+      error "scan_stitch: more chains ($chain_count) than scan flops"
+    }
+    dict incr allocation $longest
+    incr used
+  }
+
+  # Cut each clock's serpentine into chains of equal length and stitch them
+  set report {}
+  set chain 0
+  foreach root $roots {
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $root]]]
+    set chains [dict get $allocation $root]
+    set start 0
+    for {set k 0} {$k < $chains} {incr k} {
+      set length [expr {([llength $ordered] - $start) / ($chains - $k)}]
+      set members [lrange $ordered $start [expr {$start + $length - 1}]]
+      incr start $length
+
+      set in_port [$block findBTerm "scan_in\[$chain\]"]
+      set out_port [$block findBTerm "scan_out\[$chain\]"]
+      if {$in_port == "NULL" || $out_port == "NULL"} {
+        error "scan_stitch: no port scan_in\[$chain\] or scan_out\[$chain\]"
+      }
+
+      # Start at the scan_in port
+      set previous [$in_port getNet]
+      if {$previous == "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $in_port connect $previous
+      }
+
+      # Chain SI to the QN before, so that every stage inverts
+      foreach member $members {
+        set inst [lindex $member 2]
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous == "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+          $output connect $previous
+        }
+      }
+
+      # Remove the constant behind scan_out, with any buffer that only served it
+      set net [$out_port getNet]
+      if {$net != "NULL"} {
+        $out_port disconnect
+      }
+      while {$net != "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads > 0} {
+          break
+        }
+        set driver [$net getFirstOutput]
+        set next "NULL"
+        if {$driver != "NULL"} {
+          set driver_inst [$driver getInst]
+          set driver_master [[$driver_inst getMaster] getName]
+          if {![regexp {^(BUF|TIE)} $driver_master]} {
+            break
+          }
+          if {[string match BUF* $driver_master]} {
+            set next [[$driver_inst findITerm A] getNet]
+          }
+          odb::dbInst_destroy $driver_inst
+        }
+        odb::dbNet_destroy $net
+        set net $next
+      }
+
+      # End at the scan_out port
+      $out_port connect $previous
+      lappend report [list $chain $root [llength $members] \
+        [[lindex $members 0 2] getName] [[lindex $members end 2] getName]]
+      incr chain
+    }
+  }
+
+  # Write the chain report
+  file mkdir [file dirname $::scan_report_file]
+  set file [open $::scan_report_file w]
+  puts $file [format "%-6s %-8s %-7s %-44s %s" chain clock length first last]
+  set total 0
+  foreach line $report {
+    lassign $line chain root length first last
+    puts $file [format "%-6d %-8s %-7d %-44s %s" $chain $root $length $first $last]
+    puts "scan_stitch: chain $chain on $root, $length flops, $first to $last"
+    incr total $length
+  }
+  close $file
+  puts "scan_stitch: $total flops in [llength $report] chains, report in $::scan_report_file"
+}}
