@@ -1,0 +1,54 @@
+include = "signoff/amo_bank.limits.toml"
+design = "designs/amo_bank.json"
+
+[files]
+synth = "build/amo_bank/1_synth.v"
+odb = "build/amo_bank/6_final.odb"
+gds = "build/amo_bank/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/amo_bank.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/amo_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/amo_bank.sdc"]
+
+# Port budgets of the partition, derived in the plan
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/amo_regfile_model.sv", "tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/amo_regfile_model.sv", "tb/models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
