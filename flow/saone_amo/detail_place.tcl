@@ -1,0 +1,31 @@
+# saone_amo detailed placement and repair
+
+source $::env(REPO_DIR)/flow/saone_amo/load.tcl
+load_stage $::env(TOP_BUILD)/3_2_gplace.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Legalize
+detailed_placement
+
+# Repair slew, capacitance, fanout and long wires at the slow corner
+# scan_en is released from its case analysis here, because the repair leaves a constant net unbuffered, and this
+# one reaches the SE and SI pins of every scan flop.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup in func, which bist shares and shift meets with room to spare
+repair_timing -setup -skip_pin_swap -max_passes 10
+
+# Legalize the repairs and check the result
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_db $::env(TOP_BUILD)/3_3_place.odb
