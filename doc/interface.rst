@@ -79,8 +79,8 @@ Every port except ``pclk``, ``presetn`` and the APB group is sampled or driven o
      - scan shift enable, held low in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 88, 88
-     - scan chain ends (bits 0 to 63 are the banks' chains, 16 for each bank in bank order, and bits 64 to 87 are the spine's)
+     - 92, 92
+     - scan chain ends (bits 0 to 63 are the banks' chains, 16 for each bank in bank order, and bits 64 to 91 are the spine's)
 
 Handshakes
 ----------

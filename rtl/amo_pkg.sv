@@ -20,7 +20,7 @@ package amo_pkg;
 
   // Scan chains
   localparam int BANK_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 24;
+  localparam int TOP_SCAN_CHAINS = 28;
   localparam int SCAN_CHAINS = 4 * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Address space

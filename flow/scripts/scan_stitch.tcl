@@ -1,10 +1,14 @@
 # Scan chain stitching
-# Usage: set ::scan_chain_count (chains, at most 300 flops each) and ::scan_report_file (report path), then source after global placement (POST_GLOBAL_PLACE_TCL) in a block with ports scan_in[N-1:0] and scan_out[N-1:0] whose flops went through scan_swap.tcl.
+# Usage: set ::scan_chain_count (chains, at most 300 flops each), ::scan_report_file (report path) and optionally ::scan_first_chain (index of the first port, default 0), then source after global placement (POST_GLOBAL_PLACE_TCL) in a block with ports scan_in[N-1:0] and scan_out[N-1:0] whose flops went through scan_swap.tcl.
 
 # Run in a scope of its own, so that the caller's variables are left alone
 apply {{} {
   set block [ord::get_db_block]
   set chain_count $::scan_chain_count
+  set first_port 0
+  if {[info exists ::scan_first_chain]} {
+    set first_port $::scan_first_chain
+  }
   set max_length 300
 
   # Find the row grid
@@ -104,16 +108,17 @@ apply {{} {
       set members [lrange $ordered $start [expr {$start + $length - 1}]]
       incr start $length
 
-      set in_port [$block findBTerm "scan_in\[$chain\]"]
-      set out_port [$block findBTerm "scan_out\[$chain\]"]
+      set port [expr {$first_port + $chain}]
+      set in_port [$block findBTerm "scan_in\[$port\]"]
+      set out_port [$block findBTerm "scan_out\[$port\]"]
       if {$in_port == "NULL" || $out_port == "NULL"} {
-        error "scan_stitch: no port scan_in\[$chain\] or scan_out\[$chain\]"
+        error "scan_stitch: no port scan_in\[$port\] or scan_out\[$port\]"
       }
 
       # Start at the scan_in port
       set previous [$in_port getNet]
       if {$previous == "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        set previous [odb::dbNet_create $block "scan_in\[$port\]"]
         $in_port connect $previous
       }
 
@@ -165,7 +170,7 @@ apply {{} {
 
       # End at the scan_out port
       $out_port connect $previous
-      lappend report [list $chain $root [llength $members] \
+      lappend report [list $port $root [llength $members] \
         [[lindex $members 0 2] getName] [[lindex $members end 2] getName]]
       incr chain
     }
