@@ -132,3 +132,4 @@ check-floorplan-selftest: $(BANK_BUILD)/3_place.odb
 	  RUN_LOG_NAME_STEM=check_floorplan_selftest CHECK_DB=$(BANK_BUILD)/3_place.odb | grep -E "^(PASS|FAIL|check)"; then \
 	  echo "check-floorplan-selftest: FAIL, the faulty settings passed"; exit 1; fi
 	@echo "check-floorplan-selftest: PASS, the check failed on both faulty inputs"
+include ci.mk

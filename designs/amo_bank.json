@@ -53,16 +53,18 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=forward",
+      "+test=workload +seed=1",
+      "+test=forward +seed=2",
       "+test=random +seed=3",
-      "+test=barriers",
-      "+test=backpressure",
-      "+test=resets +seed=5",
-      "+test=reset_bist",
-      "+test=bist",
-      "+test=bist_fault +fault_bank=2 +fault_memory=4",
-      "+test=setups"
+      "+test=barriers +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=resets +seed=6",
+      "+test=reset_bist +seed=7",
+      "+test=bist +seed=8",
+      "+test=bist_fault +seed=9 +fault_bank=2 +fault_memory=4",
+      "+test=bist_fault +seed=10 +fault_bank=1 +fault_memory=0",
+      "+test=setups +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

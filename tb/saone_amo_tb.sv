@@ -1,0 +1,2070 @@
+// Saone-AMO top-level testbench
+
+module saone_amo_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import amo_pkg::*;
+  import amo_ref_pkg::*;
+
+  // Figures from the specification
+  localparam realtime RESET_NS = 60.0;
+  localparam int READY_AFTER_RESET = 200;
+  localparam int LATENCY = 10;
+  localparam int PASSTHROUGH_CYCLES = 2;
+  localparam int BIST_LIMIT = 10000;
+
+  // Let outputs follow an asynchronous reset assertion within three clock edges, since the reset
+  // reaches the port flops through a synchronizer.
+  localparam int RESET_SETTLE_EDGES = 3;
+
+  // Allow four pclk periods for a reset or an acknowledge to cross between the clock domains.
+  localparam realtime CROSSING_NS = 40.0;
+
+  // March C- makes ten operations on each of 128 rows, which takes 640 cycles even with a read and a
+  // write in every cycle, so a done that comes sooner after a start belongs to an earlier run.
+  localparam int BIST_MINIMUM = 640;
+
+  localparam int APB_TIMEOUT = 4000;
+  localparam realtime DRIVE_NS = 1.0;
+  localparam realtime PCLK_NS = 10.0;
+  localparam int HOT_WORD = 677;
+
+  // Design ports
+  logic                      clk;
+  logic                      rst_n;
+  logic                      req_valid;
+  logic                      req_ready;
+  logic [REQ_WIDTH-1:0]      req_data;
+  logic                      rsp_valid;
+  logic                      rsp_ready;
+  logic [RSP_WIDTH-1:0]      rsp_data;
+  logic                      wake_valid;
+  logic                      wake_ready;
+  logic [WAKE_WIDTH-1:0]     wake_data;
+  logic [HIF_DATA_WIDTH-1:0] hif_s_data;
+  logic [HIF_SIDE_WIDTH-1:0] hif_s_side;
+  logic [HIF_DATA_WIDTH-1:0] hif_n_data;
+  logic [HIF_SIDE_WIDTH-1:0] hif_n_side;
+  logic                      pclk;
+  logic                      presetn;
+  logic                      apb_psel;
+  logic                      apb_penable;
+  logic                      apb_pwrite;
+  logic [APB_ADDR_WIDTH-1:0] apb_paddr;
+  logic [31:0]               apb_pwdata;
+  logic [31:0]               apb_prdata;
+  logic                      apb_pready;
+  logic                      apb_pslverr;
+  logic                      scan_en;
+  logic [SCAN_CHAINS-1:0]    scan_in;
+  logic [SCAN_CHAINS-1:0]    scan_out;
+
+  saone_amo dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .wake_valid(wake_valid),
+    .wake_ready(wake_ready),
+    .wake_data(wake_data),
+    .hif_s_data(hif_s_data),
+    .hif_s_side(hif_s_side),
+    .hif_n_data(hif_n_data),
+    .hif_n_side(hif_n_side),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run control
+  string        test;
+  int           seed;
+  real          period_ns;
+  real          pclk_phase_ns;
+  longint       cycle;
+  longint       cycle_limit;
+  bit           checking;
+  amo_reference model;
+
+  // Request driver
+  request_t     request_queue [$];
+  request_t     offered;
+  bit           offering;
+  int           gap_percent;
+  int           withdraw_percent;
+  int unsigned  next_handle;
+  longint       accepted;
+  logic [63:0]  shadow [WORDS];
+
+  // Sustained stretch and latency
+  logic [31:0]  stretch_first;
+  logic [31:0]  stretch_last;
+  longint       stretch_start;
+  longint       stretch_end;
+  int           lone_count;
+  longint       lone_max;
+  logic [31:0]  watched_handle;
+  bit           watched_accepted;
+
+  // Response and wake monitors
+  int           rsp_ready_percent;
+  bit           rsp_stop;
+  bit           rsp_held;
+  logic [RSP_WIDTH-1:0] rsp_last;
+  int           wake_ready_percent;
+  bit           wake_stop;
+  bit           wake_held;
+  logic [WAKE_WIDTH-1:0] wake_last;
+  longint       stall_edges;
+
+  // Reset bookkeeping
+  int           core_low_edges;
+  int           release_edges;
+  bit           awaiting_ready;
+  int           apb_low_edges;
+  int           apb_resets;
+  realtime      core_fall_times [$];
+  realtime      core_rise_times [$];
+
+  // APB agent
+  typedef struct {
+    int            kind;
+    bit            write;
+    logic [11:0]   address;
+    logic [31:0]   data;
+    logic [31:0]   value;
+    bit            error;
+    bit            at_once;
+    int            barrier;
+    int            target;
+    setup_expect_t expectation;
+    bit            fresh;
+  } apb_command_t;
+
+  localparam int APB_RAW = 0;
+  localparam int APB_CHECK = 1;
+  localparam int APB_SETUP = 2;
+  localparam int APB_BIST_START = 3;
+  localparam int APB_BIST_WAIT = 4;
+
+  apb_command_t apb_commands [$];
+  int           apb_issued;
+  int           apb_finished;
+  longint       bist_took;
+  longint       bist_done_cycle;
+  bit           started;
+  bit           apb_aborted;
+  bit           apb_error;
+  logic [31:0]  apb_read_data;
+  realtime      apb_start_time;
+  realtime      apb_end_time;
+  longint       apb_start_cycle;
+  longint       apb_end_cycle;
+  int           apb_setup_edges;
+  longint       bist_write_cycle;
+
+  // Pass-through bus
+  logic [HIF_DATA_WIDTH+HIF_SIDE_WIDTH-1:0] hif_history [5];
+  int           hif_edges;
+  int           passthrough_cycles;
+
+  // Background traffic
+  bit           background_on;
+  int           background_kind;
+  int           locked_barrier;
+  int           armed [$];
+
+  localparam int TRAFFIC_ATOMICS = 0;
+  localparam int TRAFFIC_READS = 1;
+  localparam int TRAFFIC_MIXED = 2;
+  localparam int TRAFFIC_ERRORS = 3;
+
+  // Stop the run
+  function automatic void fail(string reason);
+    bench_fail(reason);
+  endfunction
+
+  // Pick a delay that lands between core clock edges
+  function automatic realtime clock_offset();
+    return 0.002 * real'($urandom_range(1, 249));
+  endfunction
+
+  // Pick a delay after a pclk edge that lands on no clock edge
+  function automatic realtime pclk_offset();
+    return 0.1 + 0.002 * real'($urandom_range(4900));
+  endfunction
+
+  function automatic string response_name(bit error);
+    return error ? "PSLVERR" : "OKAY";
+  endfunction
+
+  function automatic string direction_name(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic void progress(string text);
+    $display("[%0d] %s: %s", cycle, test, text);
+  endfunction
+
+  // Start the run
+  initial begin : run
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    void'($urandom(seed));
+    model = new();
+
+    // Clear bench state, since gate-level runs fill it at random
+    cycle = 0;
+    cycle_limit = 200000;
+    checking = 0;
+    offering = 0;
+    gap_percent = 0;
+    withdraw_percent = 0;
+    next_handle = $urandom;
+    accepted = 0;
+    stretch_first = '1;
+    stretch_last = '1;
+    stretch_start = -1;
+    stretch_end = -1;
+    lone_count = 0;
+    lone_max = 0;
+    watched_handle = '0;
+    watched_accepted = 0;
+    rsp_ready_percent = 100;
+    rsp_stop = 0;
+    rsp_held = 0;
+    rsp_last = '0;
+    wake_ready_percent = 100;
+    wake_stop = 0;
+    wake_held = 0;
+    wake_last = '0;
+    stall_edges = 0;
+    core_low_edges = 0;
+    release_edges = 0;
+    awaiting_ready = 1;
+    apb_low_edges = 0;
+    apb_resets = 0;
+    started = 0;
+    apb_issued = 0;
+    apb_finished = 0;
+    bist_took = 0;
+    bist_done_cycle = 0;
+    apb_aborted = 0;
+    apb_error = 0;
+    apb_read_data = '0;
+    apb_start_time = 0;
+    apb_end_time = 0;
+    apb_start_cycle = 0;
+    apb_end_cycle = 0;
+    apb_setup_edges = 0;
+    bist_write_cycle = 0;
+    hif_edges = 0;
+    passthrough_cycles = -1;
+    background_on = 0;
+    background_kind = TRAFFIC_ATOMICS;
+    locked_barrier = -1;
+    foreach (shadow[i])
+      shadow[i] = '0;
+    foreach (hif_history[i])
+      hif_history[i] = '0;
+
+    // Drive every input
+    clk = 0;
+    pclk = 0;
+    rst_n = 0;
+    presetn = 0;
+    req_valid = 0;
+    req_data = '0;
+    rsp_ready = 0;
+    wake_ready = 0;
+    hif_s_data = '0;
+    hif_s_side = '0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+    core_fall_times.push_back(0.0);
+    core_rise_times.push_back(-1.0);
+
+    // Put pclk edges on odd picoseconds, clear of the core clock edges
+    pclk_phase_ns = real'(1001 + 2 * $urandom_range(3999)) / 1000.0;
+    fork
+      forever #(period_ns * 0.5) clk = ~clk;
+      begin
+        #(pclk_phase_ns);
+        forever #(PCLK_NS * 0.5) pclk = ~pclk;
+      end
+    join_none
+    $display("%s: seed %0d, clk period %0.3f ns, pclk phase %0.3f ns", test, seed, period_ns, pclk_phase_ns);
+
+    // Hold both resets for the minimum from time zero
+    fork
+      begin
+        repeat (10) @(posedge clk);
+        checking = 1;
+      end
+    join_none
+    #(RESET_NS);
+    rst_n = 1;
+    presetn = 1;
+    wait_engine_ready();
+    started = 1;
+  end
+
+  initial begin : known_test
+    wait (started);
+    if (!(test inside {"workload", "forward", "random", "barriers", "backpressure", "resets", "reset_bist", "bist", "bist_fault", "setups"}))
+      fail($sformatf("unknown test %s", test));
+  end
+
+  // Count core cycles
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Stop a run that hangs
+  always @(posedge clk)
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: %s still running after %0d cycles", test, cycle_limit));
+
+  // Resets
+
+  // Forget the core state when rst_n falls
+  always @(negedge rst_n) begin
+    model.reset_all();
+    foreach (shadow[i])
+      shadow[i] = '0;
+    core_fall_times.push_back($realtime);
+    core_rise_times.push_back(-1.0);
+  end
+
+  // Close the reset interval when rst_n rises
+  always @(posedge rst_n)
+    foreach (core_rise_times[i])
+      if (core_rise_times[i] < 0.0)
+        core_rise_times[i] = $realtime;
+
+  // Drop the APB transfer when presetn falls
+  always @(negedge presetn) begin
+    apb_resets++;
+    apb_psel = 0;
+    apb_penable = 0;
+  end
+
+  // Check the core ports in and after a core reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (checking && core_low_edges >= RESET_SETTLE_EDGES) begin
+        if (req_ready)
+          fail("req_ready high while rst_n is low");
+        if (rsp_valid)
+          fail("rsp_valid high while rst_n is low");
+        if (wake_valid)
+          fail("wake_valid high while rst_n is low");
+      end
+      core_low_edges <= core_low_edges + 1;
+      release_edges <= 0;
+      awaiting_ready <= 1;
+    end else begin
+      core_low_edges <= 0;
+      if (awaiting_ready) begin
+        if (req_ready) begin
+          awaiting_ready <= 0;
+        end else if (checking && release_edges + 1 > READY_AFTER_RESET) begin
+          fail($sformatf("req_ready still low %0d cycles after rst_n rose", release_edges + 1));
+        end
+        release_edges <= release_edges + 1;
+      end
+    end
+  end
+
+  // Check the APB ready in an APB reset
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (checking && apb_low_edges >= RESET_SETTLE_EDGES && apb_pready)
+        fail("apb_pready high while presetn is low");
+      apb_low_edges <= apb_low_edges + 1;
+    end else begin
+      apb_low_edges <= 0;
+    end
+  end
+
+  // Pulse one or both resets for the minimum time
+  task automatic pulse_reset(bit core, bit peripheral, realtime length = RESET_NS);
+    if (core)
+      rst_n = 0;
+    if (peripheral)
+      presetn = 0;
+    #(length);
+    if (core)
+      rst_n = 1;
+    if (peripheral)
+      presetn = 1;
+  endtask
+
+  // Classify the core resets around a finished APB transfer
+  function automatic void core_reset_window(output bit overlapped, output bit excused, output bit must_error);
+    realtime start;
+    realtime finish;
+    realtime fall;
+    realtime rise;
+    start = apb_start_time;
+    finish = apb_end_time;
+    overlapped = 0;
+    excused = 0;
+    must_error = 0;
+    foreach (core_fall_times[i]) begin
+      fall = core_fall_times[i];
+      rise = (core_rise_times[i] < 0.0) ? finish : core_rise_times[i];
+      if (fall <= finish && rise >= start)
+        overlapped = 1;
+      if (rise < start && rise >= start - CROSSING_NS)
+        excused = 1;
+      if ((fall <= start - CROSSING_NS && rise >= start) || (fall >= start && fall <= finish - CROSSING_NS))
+        must_error = 1;
+    end
+  endfunction
+
+  // Wait for the engine after a core reset
+  task automatic wait_engine_ready();
+    while (!req_ready || !rst_n)
+      @(posedge clk);
+  endtask
+
+  // Requests
+
+  function automatic logic [31:0] bank_word(int bank, int word);
+    return 32'({word[8:0], bank[1:0]});
+  endfunction
+
+  function automatic logic [63:0] random_64();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic logic [63:0] random_operand();
+    case ($urandom_range(3))
+      0:       return 64'($urandom_range(15));
+      1:       return 64'hffff_ffff_ffff_ffff - 64'($urandom_range(3));
+      default: return random_64();
+    endcase
+  endfunction
+
+  function automatic request_t new_request(logic [7:0] opcode, logic [31:0] address, logic [63:0] operand_a, logic [63:0] operand_b);
+    request_t request;
+    request.opcode = opcode;
+    request.address = address;
+    request.operand_a = operand_a;
+    request.operand_b = operand_b;
+    request.handle = next_handle;
+    request.accept_cycle = 0;
+    request.lone = 0;
+    next_handle++;
+    return request;
+  endfunction
+
+  // Follow word values in issue order to aim compare-swaps
+  function automatic void follow(request_t request);
+    if (request.address >= WORDS)
+      return;
+    case (request.opcode)
+      OP_FETCH_ADD:    shadow[request.address] += request.operand_a;
+      OP_SWAP:         shadow[request.address] = request.operand_a;
+      OP_COMPARE_SWAP: if (shadow[request.address] == request.operand_a) shadow[request.address] = request.operand_b;
+      default:         ;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] send(logic [7:0] opcode, logic [31:0] address, logic [63:0] operand_a = '0, logic [63:0] operand_b = '0);
+    request_t request;
+    request = new_request(opcode, address, operand_a, operand_b);
+    follow(request);
+    request_queue.push_back(request);
+    return request.handle;
+  endfunction
+
+  function automatic void send_lone(logic [7:0] opcode, logic [31:0] address, logic [63:0] operand_a = '0, logic [63:0] operand_b = '0);
+    request_t request;
+    request = new_request(opcode, address, operand_a, operand_b);
+    request.lone = 1;
+    follow(request);
+    request_queue.push_back(request);
+  endfunction
+
+  function automatic void arrive(int barrier);
+    void'(send(OP_BARRIER_ARRIVE, 32'(barrier), random_64(), random_64()));
+  endfunction
+
+  function automatic void send_random_atomic(logic [31:0] address);
+    case ($urandom_range(2))
+      0:       void'(send(OP_FETCH_ADD, address, random_operand(), random_64()));
+      1:       void'(send(OP_SWAP, address, random_64(), random_64()));
+      default: void'(send(OP_COMPARE_SWAP, address, ($urandom_range(1) == 1) ? shadow[address] : random_operand(), random_64()));
+    endcase
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    if ($urandom_range(99) < 30)
+      return bank_word($urandom_range(3), $urandom_range(3));
+    return 32'($urandom_range(WORDS - 1));
+  endfunction
+
+  function automatic logic [7:0] bad_opcode();
+    logic [7:0] opcode;
+    opcode = 8'($urandom_range(255));
+    if (opcode >= OP_FETCH_ADD && opcode <= OP_BARRIER_ARRIVE)
+      opcode = ($urandom_range(1) == 1) ? 8'h00 : opcode + 8'h04;
+    return opcode;
+  endfunction
+
+  function automatic bit is_armed(int barrier);
+    foreach (armed[i])
+      if (armed[i] == barrier)
+        return 1;
+    return 0;
+  endfunction
+
+  // Pick a barrier for random traffic, away from a setup in progress
+  function automatic int pick_barrier();
+    int barrier;
+    barrier = locked_barrier;
+    while (barrier == locked_barrier) begin
+      if (armed.size() > 0 && $urandom_range(99) < 80)
+        barrier = armed[$urandom_range(armed.size() - 1)];
+      else
+        barrier = $urandom_range(BARRIERS - 1);
+    end
+    return barrier;
+  endfunction
+
+  // Send one request of the random mix, errors included
+  function automatic void send_random_request();
+    int choice;
+    choice = $urandom_range(99);
+    if (choice < 45)
+      send_random_atomic(random_word());
+    else if (choice < 72)
+      arrive(pick_barrier());
+    else if (choice < 80)
+      void'(send(bad_opcode(), $urandom, random_64(), random_64()));
+    else if (choice < 87)
+      void'(send(8'($urandom_range(1, 3)), ($urandom_range(1) == 1) ? (32'(WORDS) + $urandom_range(4095)) : ($urandom | 32'h0000_0800), random_64(), random_64()));
+    else if (choice < 93)
+      void'(send(OP_BARRIER_ARRIVE, ($urandom_range(1) == 1) ? (32'(BARRIERS) + $urandom_range(1023)) : ($urandom | 32'h0000_0100)));
+    else
+      arrive(pick_barrier());
+  endfunction
+
+  function automatic void take_request(request_t request);
+    request.accept_cycle = cycle;
+    model.accept(request);
+    accepted++;
+    if (request.handle == stretch_first)
+      stretch_start = cycle;
+    if (request.handle == stretch_last)
+      stretch_end = cycle;
+    if (request.handle == watched_handle)
+      watched_accepted = 1;
+  endfunction
+
+  // Offer queued requests, taking a request lost in a core reset out of the count
+  always @(posedge clk) begin : request_driver
+    int pick;
+    if (offering && req_ready) begin
+      if (rst_n)
+        take_request(offered);
+      offering = 0;
+      req_valid <= 0;
+    end else if (offering) begin
+      stall_edges++;
+      if (withdraw_percent > 0 && $urandom_range(99) < withdraw_percent) begin
+        request_queue.push_front(offered);
+        offering = 0;
+        req_valid <= 0;
+      end
+    end
+    if (!offering && request_queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
+      pick = 0;
+      if (withdraw_percent > 0)
+        pick = $urandom_range((request_queue.size() > 4) ? 3 : request_queue.size() - 1);
+      offered = request_queue[pick];
+      request_queue.delete(pick);
+      offering = 1;
+      req_valid <= 1;
+      req_data <= pack_request(offered);
+    end
+  end
+
+  // Responses and wakes
+
+  // Take responses, check them against the model and time lone ones
+  always @(posedge clk) begin : response_monitor
+    request_t request;
+    longint   latency;
+    if (checking && rst_n) begin
+      if (rsp_held && (!rsp_valid || rsp_data != rsp_last))
+        fail("rsp_valid or rsp_data changed before the response was taken");
+      if (rsp_valid && rsp_ready && model.respond(rsp_data, cycle, request)) begin
+        latency = cycle - request.accept_cycle;
+        if (request.lone) begin
+          lone_count++;
+          if (latency > lone_max)
+            lone_max = latency;
+          if (latency != LATENCY)
+            fail($sformatf("lone request %h (opcode %h address %0d) took %0d cycles, expected %0d", request.handle, request.opcode, request.address, latency, LATENCY));
+        end
+      end
+    end
+    rsp_held = rst_n && rsp_valid && !rsp_ready;
+    rsp_last = rsp_data;
+    rsp_ready <= !rsp_stop && ($urandom_range(99) < rsp_ready_percent);
+  end
+
+  // Take wakes and pair them with the wakes owed
+  always @(posedge clk) begin : wake_monitor
+    if (checking && rst_n) begin
+      if (wake_held && (!wake_valid || wake_data != wake_last))
+        fail("wake_valid or wake_data changed before the wake was taken");
+      if (wake_valid && wake_ready)
+        model.wake_taken(wake_data, cycle);
+    end
+    wake_held = rst_n && wake_valid && !wake_ready;
+    wake_last = wake_data;
+    wake_ready <= !wake_stop && ($urandom_range(99) < wake_ready_percent);
+  end
+
+  // Pass-through bus
+
+  // Drive random words and find each one two edges later
+  always @(posedge clk) begin : passthrough
+    logic [HIF_DATA_WIDTH-1:0] data;
+    int found;
+    for (int i = 4; i > 0; i--)
+      hif_history[i] = hif_history[i - 1];
+    hif_history[0] = {hif_s_side, hif_s_data};
+    if (hif_edges >= 4) begin
+      found = -1;
+      for (int i = 0; i < 5; i++)
+        if (found < 0 && {hif_n_side, hif_n_data} == hif_history[i])
+          found = i;
+      if (found != PASSTHROUGH_CYCLES)
+        fail($sformatf("north bus at cycle %0d matches the south bus %0d edges earlier, expected %0d", cycle, found, PASSTHROUGH_CYCLES));
+      passthrough_cycles = found;
+    end
+    hif_edges++;
+    for (int i = 0; i < HIF_DATA_WIDTH / 32; i++)
+      data[i*32 +: 32] = $urandom;
+    hif_s_data <= data;
+    hif_s_side <= $urandom;
+  end
+
+  // APB agent
+
+  // Run one transfer, driving one nanosecond after each pclk edge
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input bit at_once);
+    int resets;
+    int waited;
+    if (!at_once) begin
+      @(posedge pclk);
+      #(DRIVE_NS);
+    end
+    resets = apb_resets;
+    apb_aborted = 0;
+    apb_error = 0;
+    apb_read_data = '0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+
+    // Setup phase
+    @(posedge pclk);
+    apb_start_time = $realtime;
+    apb_start_cycle = cycle;
+    apb_setup_edges++;
+    if (apb_resets != resets || !presetn) begin
+      apb_aborted = 1;
+    end else begin
+      #(DRIVE_NS);
+      apb_penable = 1;
+    end
+
+    // Access phase until apb_pready
+    waited = 0;
+    while (!apb_aborted) begin
+      @(posedge pclk);
+      if (apb_resets != resets) begin
+        apb_aborted = 1;
+      end else if (apb_pready) begin
+        break;
+      end else begin
+        waited++;
+        if (waited > APB_TIMEOUT) begin
+          fail($sformatf("APB %s of 0x%03h not ended after %0d pclk cycles", direction_name(write), address, APB_TIMEOUT));
+          break;
+        end
+      end
+    end
+    apb_end_time = $realtime;
+    apb_end_cycle = cycle;
+    if (!apb_aborted) begin
+      apb_read_data = apb_prdata;
+      apb_error = apb_pslverr;
+    end
+  endtask
+
+  // End the transfer after its result has been used at the closing edge
+  task automatic apb_release();
+    #(DRIVE_NS);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  // Write SETUP and let the model judge the answer
+  task automatic agent_setup(apb_command_t command);
+    longint start_cycle;
+    bit     overlapped;
+    bit     excused;
+    bit     must_error;
+    start_cycle = cycle;
+    apb_transfer(1, REG_SETUP, {16'($urandom), 8'(command.target), 8'(command.barrier)}, command.at_once);
+    core_reset_window(overlapped, excused, must_error);
+    if (apb_aborted) begin
+      if (!overlapped)
+        model.setup_ended(command.barrier, command.target, SETUP_ABANDONED, command.expectation, 0, start_cycle);
+      return;
+    end
+    if (must_error && !apb_error)
+      fail($sformatf("setup of barrier %0d ended OKAY across a core reset", command.barrier));
+    if (overlapped)
+      return;
+    model.setup_ended(command.barrier, command.target, apb_error ? SETUP_REFUSED : SETUP_DONE, command.expectation, excused, start_cycle);
+  endtask
+
+  // Start a BIST run and tell the model where it falls
+  task automatic agent_bist_start(apb_command_t command);
+    bit overlapped;
+    bit excused;
+    bit must_error;
+    apb_transfer(1, REG_BIST_CONTROL, {31'($urandom), 1'b1}, command.at_once);
+    if (apb_aborted)
+      return;
+    core_reset_window(overlapped, excused, must_error);
+    if (must_error && !apb_error)
+      fail("BIST start ended OKAY across a core reset");
+    if (!overlapped && !excused && apb_error != command.error)
+      fail($sformatf("BIST start ended %s, expected %s", response_name(apb_error), response_name(command.error)));
+    if (!apb_error) begin
+      bist_write_cycle = apb_end_cycle;
+      if (!overlapped)
+        model.bist_started();
+      foreach (shadow[i])
+        shadow[i] = '0;
+    end
+  endtask
+
+  // Poll BIST_STATUS from the start write until done
+  task automatic agent_bist_wait(apb_command_t command);
+    logic [31:0] status;
+    int          reads;
+    reads = 0;
+    forever begin
+      apb_release();
+      apb_transfer(0, REG_BIST_STATUS, $urandom, 1);
+      if (apb_aborted)
+        return;
+      if (apb_error)
+        fail("BIST_STATUS read ended with PSLVERR");
+      status = apb_read_data;
+      if (status[0])
+        break;
+      if (status != 32'h2)
+        fail($sformatf("BIST_STATUS reads %h during a run, expected running", status));
+      reads++;
+      if (reads % 8 == 0) begin
+        apb_release();
+        apb_transfer(0, REG_BIST_FAIL, $urandom, 1);
+        if (apb_error || apb_read_data != 0)
+          fail($sformatf("BIST_FAIL reads %h during a run, expected zero", apb_read_data));
+      end
+      if (apb_end_cycle - bist_write_cycle > BIST_LIMIT)
+        fail($sformatf("BIST not done %0d cycles after the start write", BIST_LIMIT));
+    end
+    bist_took = apb_end_cycle - bist_write_cycle;
+    bist_done_cycle = apb_end_cycle;
+    if (status[1] || status[31:3] != 0)
+      fail($sformatf("BIST_STATUS reads %h at done", status));
+    if (command.fresh && bist_took < BIST_MINIMUM)
+      fail($sformatf("BIST done %0d cycles after the start write, too soon for a March C- run", bist_took));
+  endtask
+
+  // Carry out queued APB commands one at a time
+  initial begin : apb_agent
+    apb_command_t command;
+    wait (started);
+    forever begin
+      wait (apb_issued > apb_finished);
+      command = apb_commands.pop_front();
+      case (command.kind)
+        APB_SETUP:      agent_setup(command);
+        APB_BIST_START: agent_bist_start(command);
+        APB_BIST_WAIT:  agent_bist_wait(command);
+        default: begin
+          apb_transfer(command.write, command.address, command.data, command.at_once);
+          if (command.kind == APB_CHECK && !apb_aborted && (apb_error != command.error || (!command.write && apb_read_data != command.value)))
+            fail($sformatf("%s of 0x%03h gave %h %s, expected %h %s", direction_name(command.write), command.address,
+                           apb_read_data, response_name(apb_error), command.value, response_name(command.error)));
+        end
+      endcase
+      apb_release();
+      apb_finished++;
+    end
+  end
+
+  // Hand a command to the agent and wait for it
+  task automatic apb_run(apb_command_t command);
+    int ticket;
+    apb_commands.push_back(command);
+    apb_issued++;
+    ticket = apb_issued;
+    wait (apb_finished >= ticket);
+  endtask
+
+  function automatic apb_command_t apb_command(int kind, bit write, logic [11:0] address, logic [31:0] data, bit at_once);
+    apb_command_t command;
+    command.kind = kind;
+    command.write = write;
+    command.address = address;
+    command.data = data;
+    command.value = '0;
+    command.error = 0;
+    command.at_once = at_once;
+    command.barrier = 0;
+    command.target = 0;
+    command.expectation = EXPECT_MODEL;
+    command.fresh = 1;
+    return command;
+  endfunction
+
+  task automatic apb_raw(bit write, logic [11:0] address, logic [31:0] data, bit at_once = 0);
+    apb_run(apb_command(APB_RAW, write, address, data, at_once));
+  endtask
+
+  // Read a register and check its data and response
+  task automatic expect_read(logic [11:0] address, logic [31:0] value, bit error, bit at_once = 0);
+    apb_command_t command;
+    command = apb_command(APB_CHECK, 0, address, $urandom, at_once);
+    command.value = value;
+    command.error = error;
+    apb_run(command);
+  endtask
+
+  // Write a register and check its response
+  task automatic expect_write(logic [11:0] address, logic [31:0] data, bit error, bit at_once = 0);
+    apb_command_t command;
+    command = apb_command(APB_CHECK, 1, address, data, at_once);
+    command.error = error;
+    apb_run(command);
+  endtask
+
+  task automatic setup_barrier(int barrier, int new_target, setup_expect_t expectation = EXPECT_MODEL, bit at_once = 0);
+    apb_command_t command;
+    command = apb_command(APB_SETUP, 1, REG_SETUP, '0, at_once);
+    command.barrier = barrier;
+    command.target = new_target;
+    command.expectation = expectation;
+    apb_run(command);
+  endtask
+
+  task automatic bist_start(bit expect_error = 0, bit at_once = 0);
+    apb_command_t command;
+    command = apb_command(APB_BIST_START, 1, REG_BIST_CONTROL, '0, at_once);
+    command.error = expect_error;
+    apb_run(command);
+  endtask
+
+  task automatic bist_wait_done(bit fresh = 1);
+    apb_command_t command;
+    command = apb_command(APB_BIST_WAIT, 0, REG_BIST_STATUS, '0, 1);
+    command.fresh = fresh;
+    apb_run(command);
+  endtask
+
+  // Check the result of a finished run
+  task automatic bist_check_result(logic [23:0] failures);
+    expect_read(REG_BIST_STATUS, {29'd0, (failures == 0), 1'b0, 1'b1}, 0, 1);
+    expect_read(REG_BIST_FAIL, {8'd0, failures}, 0, 1);
+  endtask
+
+  // Waiting
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Wait until every request is answered and every wake seen
+  task automatic wait_quiet(int limit = 50000);
+    int waited;
+    waited = 0;
+    while (request_queue.size() > 0 || offering || !model.quiet()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("traffic did not drain in %0d cycles: %0d queued, %s", limit, request_queue.size(), model.open_text()));
+    end
+  endtask
+
+  // Wait until every request is answered, wakes aside
+  task automatic wait_answered(int limit = 50000);
+    int waited;
+    waited = 0;
+    while (request_queue.size() > 0 || offering || model.outstanding.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("requests not answered in %0d cycles: %s", limit, model.open_text()));
+    end
+  endtask
+
+  // Find an arrival at a barrier that is queued, offered or unanswered
+  function automatic bit barrier_busy(int barrier);
+    foreach (request_queue[i])
+      if (request_queue[i].opcode == OP_BARRIER_ARRIVE && request_queue[i].address == 32'(barrier))
+        return 1;
+    if (offering && offered.opcode == OP_BARRIER_ARRIVE && offered.address == 32'(barrier))
+      return 1;
+    return model.arrival_in_flight(barrier);
+  endfunction
+
+  // Set up a barrier in the middle of traffic, keeping its arrivals off until the write ends
+  task automatic setup_in_traffic(int barrier, int new_target);
+    locked_barrier = barrier;
+    while (barrier_busy(barrier))
+      @(posedge clk);
+    setup_barrier(barrier, new_target);
+    locked_barrier = -1;
+  endtask
+
+  // Feed random traffic while background_on is set
+  task automatic background();
+    while (background_on) begin
+      if (request_queue.size() < 3) begin
+        case (background_kind)
+          TRAFFIC_ATOMICS: send_random_atomic(random_word());
+          TRAFFIC_READS:   void'(send(OP_FETCH_ADD, 32'($urandom_range(WORDS - 1)), '0, random_64()));
+          TRAFFIC_MIXED:   if ($urandom_range(99) < 70) send_random_atomic(random_word()); else arrive(pick_barrier());
+          default:         send_random_request();
+        endcase
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_background(int kind);
+    background_kind = kind;
+    background_on = 1;
+    fork
+      background();
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_on = 0;
+    @(posedge clk);
+  endtask
+
+  // Finish the run after a clean drain
+  task automatic finish_run();
+    wait_quiet();
+    wait_cycles(60);
+    if (!model.quiet())
+      fail($sformatf("traffic after the drain: %s", model.open_text()));
+    if (passthrough_cycles != PASSTHROUGH_CYCLES)
+      fail("pass-through bus never checked");
+    $display("%s: %0d requests, %0d responses, %0d wakes, %0d completions, %0d setups done, %0d refused",
+             test, accepted, model.responses, model.wakes, model.completions, model.setups_done, model.setups_refused);
+    $display("%s: status counts OK %0d, BAD_OPCODE %0d, BAD_ADDRESS %0d, NO_TARGET %0d, NO_ENTRY %0d", test,
+             model.status_count[0], model.status_count[1], model.status_count[2], model.status_count[3], model.status_count[4]);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Workload
+
+  // Send one request alone and wait for it
+  task automatic lone(logic [7:0] opcode, logic [31:0] address, logic [63:0] operand_a, logic [63:0] operand_b);
+    wait_quiet();
+    wait_cycles(4);
+    send_lone(opcode, address, operand_a, operand_b);
+    wait_quiet();
+  endtask
+
+  task automatic run_workload();
+    longint window;
+    longint size;
+    real    rate;
+    progress("sustained atomics at one request per cycle");
+    stretch_first = next_handle;
+
+    // Fill the stretch: mixed, one word, one bank, few words
+    repeat (1000) send_random_atomic(random_word());
+    repeat (800) void'(send(OP_FETCH_ADD, HOT_WORD, random_operand(), random_64()));
+    repeat (1000) begin
+      if ($urandom_range(3) == 0)
+        send_random_atomic(bank_word(2, $urandom_range(3)));
+      else
+        send_random_atomic(bank_word(2, $urandom_range(511)));
+    end
+    repeat (600) send_random_atomic(bank_word(1, $urandom_range(2)));
+    repeat (600) begin
+      if ($urandom_range(1) == 0)
+        send_random_atomic(bank_word($urandom_range(3), $urandom_range(1)));
+      else
+        send_random_atomic(32'($urandom_range(WORDS - 1)));
+    end
+    stretch_last = next_handle - 1;
+    wait_quiet();
+
+    // Report the rate over the stretch
+    size = longint'(stretch_last - stretch_first) + 1;
+    window = stretch_end - stretch_start + 1;
+    rate = real'(size) / real'(window);
+    $display("FIGURE atomics_per_cycle %0.3f", rate);
+    if (window != size)
+      fail($sformatf("sustained stretch of %0d requests took %0d cycles", size, window));
+
+    progress("latency of lone requests");
+    setup_barrier(9, 2, EXPECT_ACCEPT);
+    for (int bank = 0; bank < 4; bank++) begin
+      lone(OP_FETCH_ADD, bank_word(bank, 40), random_operand(), random_64());
+      lone(OP_SWAP, bank_word(bank, 41), random_64(), random_64());
+      lone(OP_COMPARE_SWAP, bank_word(bank, 41), shadow[bank_word(bank, 41)], random_64());
+      lone(OP_COMPARE_SWAP, bank_word(bank, 42), random_64(), random_64());
+      lone(bad_opcode(), bank_word(bank, $urandom_range(511)), random_64(), random_64());
+      lone(OP_FETCH_ADD, 32'(WORDS + bank), random_64(), random_64());
+      lone(OP_BARRIER_ARRIVE, 32'(BARRIERS + bank), '0, '0);
+      lone(OP_BARRIER_ARRIVE, 32'(16 + bank), '0, '0);
+    end
+    lone(OP_BARRIER_ARRIVE, 9, '0, '0);
+    lone(OP_BARRIER_ARRIVE, 9, '0, '0);
+    $display("%s: %0d lone requests", test, lone_count);
+    $display("FIGURE atomic_latency_cycles %0d", lone_max);
+    $display("FIGURE passthrough_latency_cycles %0d", passthrough_cycles);
+  endtask
+
+  initial begin : test_workload
+    wait (started);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  // Forwarding
+
+  // Send one atomic of a given kind to a word
+  function automatic void send_kind(int kind, logic [31:0] address);
+    case (kind)
+      0:       void'(send(OP_FETCH_ADD, address, 64'd1, random_64()));
+      1:       void'(send(OP_SWAP, address, random_operand(), random_64()));
+      2:       void'(send(OP_COMPARE_SWAP, address, shadow[address], random_64()));
+      default: void'(send(OP_COMPARE_SWAP, address, shadow[address] + 64'd1, random_64()));
+    endcase
+  endfunction
+
+  task automatic run_forward();
+    logic [31:0] address;
+    progress("atomic pairs on one word at distance 1 to 4");
+    for (int spread = 0; spread < 2; spread++) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        for (int first = 0; first < 4; first++) begin
+          for (int second = 0; second < 4; second++) begin
+            address = bank_word(3, 17 + (first + second + distance) % 5);
+            void'(send(OP_SWAP, address, 64'd5, random_64()));
+            send_kind(first, address);
+            for (int filler = 1; filler < distance; filler++) begin
+              if (spread == 0)
+                void'(send(OP_FETCH_ADD, bank_word(3, 200 + filler), 64'd1, '0));
+              else
+                void'(send(OP_FETCH_ADD, bank_word(filler - 1, 300 + filler), 64'd1, '0));
+            end
+            send_kind(second, address);
+          end
+        end
+      end
+    end
+    for (int word = 17; word < 22; word++)
+      void'(send(OP_FETCH_ADD, bank_word(3, word), '0, '0));
+    wait_quiet();
+
+    progress("dense hazards on few words");
+    repeat (800) send_random_atomic(bank_word(0, $urandom_range(2)));
+    repeat (400) send_random_atomic(bank_word($urandom_range(3), $urandom_range(1)));
+    wait_quiet();
+
+    progress("arrivals at one barrier at distance 1 to 4");
+    setup_barrier(6, 5, EXPECT_ACCEPT);
+    setup_barrier(10, 1, EXPECT_ACCEPT);
+    setup_barrier(14, 2, EXPECT_ACCEPT);
+    for (int distance = 1; distance <= 4; distance++) begin
+      for (int n = 0; n < 10; n++) begin
+        arrive(6);
+        for (int filler = 1; filler < distance; filler++) begin
+          case ((n + filler) % 3)
+            0:       void'(send(OP_FETCH_ADD, bank_word(2, 50 + filler), 64'd1, '0));
+            1:       arrive(10);
+            default: arrive(14);
+          endcase
+        end
+      end
+    end
+    wait_quiet();
+
+    progress("completions back to back in one bank");
+    repeat (12) arrive(10);
+    repeat (12) arrive(14);
+    for (int n = 0; n < 12; n++) begin
+      arrive(10);
+      arrive(14);
+      arrive(6);
+    end
+    wait_quiet();
+    for (int n = model.count[6]; n > 0 && n < 5; n++)
+      arrive(6);
+    if (model.count[14] != 0)
+      arrive(14);
+    wait_quiet();
+  endtask
+
+  initial begin : test_forward
+    wait (started);
+    if (test == "forward") begin
+      run_forward();
+      finish_run();
+    end
+  end
+
+  // Random mix with errors
+
+  // Fill a barrier's next generation while its walk is stalled
+  task automatic no_entry_case();
+    int no_entries;
+    setup_barrier(100, 100, EXPECT_ACCEPT);
+    repeat (99) arrive(100);
+    wait_quiet();
+    wake_stop = 1;
+    arrive(100);
+    wait_answered();
+    wait_cycles(100);
+    no_entries = model.status_count[4];
+    repeat (90) arrive(100);
+    wait_answered();
+    no_entries = model.status_count[4] - no_entries;
+    $display("%s: %0d of 90 arrivals answered NO_ENTRY", test, no_entries);
+    if (no_entries == 0)
+      fail("no arrival was answered NO_ENTRY while a stalled walk held 99 entries");
+    wake_stop = 0;
+    wait_quiet();
+    for (int n = model.count[100]; n > 0 && n < 100; n++)
+      arrive(100);
+    wait_quiet();
+    setup_barrier(100, 0, EXPECT_ACCEPT);
+  endtask
+
+  task automatic run_random();
+    int     target;
+    int     barrier;
+    int     setups;
+    longint goal;
+    progress("NO_ENTRY while a walk holds the waiter list");
+    no_entry_case();
+
+    progress("setups for the random mix");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int n = 0; n < 5; n++) begin
+        barrier = 4 * $urandom_range(63) + bank;
+        setup_barrier(barrier, $urandom_range(12));
+        if (model.target[barrier] != 0 && !is_armed(barrier))
+          armed.push_back(barrier);
+      end
+    end
+
+    progress("random mix with errors, backpressure and setups");
+    gap_percent = 15;
+    withdraw_percent = 10;
+    rsp_ready_percent = 75;
+    wake_ready_percent = 75;
+    start_background(TRAFFIC_ERRORS);
+    setups = 0;
+    goal = accepted + 3000;
+    while (accepted < goal) begin
+      wait_cycles($urandom_range(50, 200));
+      barrier = ($urandom_range(3) == 0) ? $urandom_range(BARRIERS - 1) : armed[$urandom_range(armed.size() - 1)];
+      case ($urandom_range(5))
+        0:       target = 200;
+        1:       target = 0;
+        default: target = $urandom_range(1, 14);
+      endcase
+      setup_in_traffic(barrier, target);
+      if (model.target[barrier] != 0 && !is_armed(barrier))
+        armed.push_back(barrier);
+      setups++;
+    end
+    stop_background();
+    wait_quiet();
+    gap_percent = 0;
+    withdraw_percent = 0;
+    rsp_ready_percent = 100;
+    wake_ready_percent = 100;
+    $display("%s: %0d setups during traffic", test, setups);
+
+    // Check that every status came up
+    for (int status = 0; status <= 4; status++)
+      if (model.status_count[status] == 0)
+        fail($sformatf("no response with status %s in the random mix", status_name(8'(status))));
+  endtask
+
+  initial begin : test_random
+    wait (started);
+    if (test == "random") begin
+      run_random();
+      finish_run();
+    end
+  end
+
+  // Barriers
+
+  task automatic run_barriers();
+    progress("reservation limit in one bank");
+    setup_barrier(1, 66, EXPECT_ACCEPT);
+    setup_barrier(5, 66, EXPECT_REFUSE);
+    setup_barrier(5, 64, EXPECT_ACCEPT);
+    setup_barrier(9, 2, EXPECT_REFUSE);
+    setup_barrier(9, 1, EXPECT_ACCEPT);
+    setup_barrier(13, 0, EXPECT_ACCEPT);
+    setup_barrier(13, 255, EXPECT_REFUSE);
+
+    progress("full waiter list, both barriers complete");
+    for (int n = 0; n < 65; n++) begin
+      arrive(1);
+      if (n < 63)
+        arrive(5);
+    end
+    wait_quiet();
+    arrive(1);
+    arrive(5);
+    wait_quiet();
+
+    progress("arrivals during a walk count towards the next generation");
+    repeat (65) arrive(1);
+    wait_quiet();
+    arrive(1);
+    repeat (10) arrive(1);
+    repeat (5) arrive(9);
+    wait_quiet();
+    for (int n = model.count[1]; n < 66; n++)
+      arrive(1);
+    wait_quiet();
+
+    progress("setup refused on an active barrier");
+    repeat (3) arrive(5);
+    wait_quiet();
+    setup_barrier(5, 10, EXPECT_REFUSE);
+    setup_barrier(5, 0, EXPECT_REFUSE);
+    repeat (61) arrive(5);
+    wait_quiet();
+
+    progress("setup refused during a stalled walk");
+    repeat (63) arrive(5);
+    wait_quiet();
+    wake_stop = 1;
+    arrive(5);
+    wait_answered();
+    wait_cycles(50);
+    setup_barrier(5, 3, EXPECT_REFUSE);
+    repeat (4) arrive(5);
+    wait_answered();
+    wake_stop = 0;
+    wait_quiet();
+    for (int n = model.count[5]; n < 64; n++)
+      arrive(5);
+    wait_quiet();
+
+    progress("disarm releases the reservation");
+    setup_barrier(5, 0, EXPECT_ACCEPT);
+    setup_barrier(17, 60, EXPECT_ACCEPT);
+    setup_barrier(21, 6, EXPECT_REFUSE);
+    setup_barrier(21, 5, EXPECT_ACCEPT);
+    arrive(5);
+    wait_quiet();
+
+    progress("re-arm after completion restarts the generation");
+    repeat (120) arrive(17);
+    wait_quiet();
+    setup_barrier(17, 3, EXPECT_ACCEPT);
+    repeat (6) arrive(17);
+    wait_quiet();
+
+    progress("generation wraps after 256 completions");
+    setup_barrier(2, 1, EXPECT_ACCEPT);
+    repeat (260) arrive(2);
+    wait_quiet();
+    setup_barrier(2, 1, EXPECT_ACCEPT);
+    repeat (2) arrive(2);
+    wait_quiet();
+
+    progress("completions in every bank at once");
+    wake_ready_percent = 60;
+    setup_barrier(8, 20, EXPECT_ACCEPT);
+    setup_barrier(25, 20, EXPECT_ACCEPT);
+    setup_barrier(6, 20, EXPECT_ACCEPT);
+    setup_barrier(19, 20, EXPECT_ACCEPT);
+    setup_barrier(7, 20, EXPECT_ACCEPT);
+    for (int n = 0; n < 19; n++) begin
+      arrive(8);
+      arrive(25);
+      arrive(6);
+      arrive(19);
+      arrive(7);
+    end
+    wait_quiet();
+    arrive(8);
+    arrive(25);
+    arrive(6);
+    arrive(19);
+    arrive(7);
+    for (int n = 0; n < 30; n++)
+      arrive((n % 2 == 0) ? 19 : 7);
+    wait_quiet();
+    wake_ready_percent = 100;
+
+    progress("disarm every barrier");
+    for (int barrier = 0; barrier < 32; barrier++)
+      if (model.target[barrier] != 0 && model.count[barrier] == 0)
+        setup_barrier(barrier, 0, EXPECT_ACCEPT);
+    for (int barrier = 0; barrier < 32; barrier++)
+      if (model.target[barrier] == 0)
+        arrive(barrier);
+    wait_quiet();
+  endtask
+
+  initial begin : test_barriers
+    wait (started);
+    if (test == "barriers") begin
+      run_barriers();
+      finish_run();
+    end
+  end
+
+  // Backpressure
+
+  task automatic run_backpressure();
+    longint taken;
+    progress("waiters build up under random backpressure");
+    setup_barrier(0, 50, EXPECT_ACCEPT);
+    setup_barrier(4, 60, EXPECT_ACCEPT);
+    setup_barrier(2, 100, EXPECT_ACCEPT);
+    setup_barrier(3, 30, EXPECT_ACCEPT);
+    setup_barrier(7, 30, EXPECT_ACCEPT);
+    rsp_ready_percent = 60;
+    wake_ready_percent = 60;
+    for (int n = 0; n < 99; n++) begin
+      if (n < 49)
+        arrive(0);
+      if (n < 59)
+        arrive(4);
+      arrive(2);
+      send_random_atomic(random_word());
+    end
+    wait_answered();
+
+    progress("rsp_ready held low in mid traffic");
+    rsp_ready_percent = 100;
+    wake_ready_percent = 100;
+    repeat (200) send_random_atomic(random_word());
+    repeat (200) void'(send(OP_FETCH_ADD, HOT_WORD, random_operand(), '0));
+    repeat (200) send_random_atomic(bank_word(1, $urandom_range(511)));
+    wait_cycles(150);
+    rsp_stop = 1;
+    taken = accepted;
+    wait_cycles(300);
+    taken = accepted - taken;
+    if (req_ready)
+      fail("req_ready still high after rsp_ready was held low for 300 cycles");
+    $display("%s: %0d requests taken while rsp_ready was low", test, taken);
+    rsp_stop = 0;
+    wait_quiet();
+
+    progress("wake_ready held low while three barriers complete");
+    wake_stop = 1;
+    arrive(2);
+    arrive(0);
+    arrive(4);
+    repeat (300) begin
+      if ($urandom_range(3) == 0)
+        arrive(($urandom_range(1) == 1) ? 3 : 7);
+      else
+        send_random_atomic(random_word());
+    end
+    wait_cycles(600);
+    wake_stop = 0;
+    wait_quiet();
+
+    progress("long stretches on both ready signals");
+    repeat (2500) begin
+      if ($urandom_range(3) == 0)
+        arrive(($urandom_range(2) == 0) ? 0 : (($urandom_range(1) == 1) ? 3 : 7));
+      else
+        send_random_atomic(random_word());
+    end
+    while (request_queue.size() > 0 || offering) begin
+      rsp_stop = $urandom_range(1);
+      wake_stop = $urandom_range(1);
+      wait_cycles($urandom_range(20, 250));
+    end
+    rsp_stop = 0;
+    wake_stop = 0;
+    wait_quiet();
+  endtask
+
+  initial begin : test_backpressure
+    wait (started);
+    if (test == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  // Resets
+
+  // Write words and arm barriers that a core reset must clear
+  task automatic load_state();
+    setup_barrier(0, 3);
+    setup_barrier(5, 4);
+    repeat (24) void'(send(OP_SWAP, 32'($urandom_range(WORDS - 1)), random_64() | 64'd1, '0));
+    arrive(0);
+    arrive(5);
+    wait_quiet();
+  endtask
+
+  // Read words and barriers that a core reset has cleared
+  task automatic check_cleared();
+    for (int address = 7; address < WORDS; address += 61)
+      void'(send(OP_FETCH_ADD, 32'(address), '0, '0));
+    arrive(0);
+    arrive(5);
+    wait_quiet();
+  endtask
+
+  // Pulse presetn while atomics flow, which must not interrupt them
+  task automatic apb_reset_in_traffic(int variant);
+    longint stalls;
+    int     edges;
+    wait_quiet();
+    for (int n = model.count[0]; n > 0 && n < model.target[0]; n++)
+      arrive(0);
+    wait_quiet();
+    setup_barrier(0, 3, EXPECT_ACCEPT);
+    start_background(TRAFFIC_ATOMICS);
+    wait_cycles(100);
+    stalls = stall_edges;
+    edges = apb_setup_edges;
+    fork
+      if (variant == 1)
+        setup_barrier(12, 200);
+      begin
+        if (variant == 1)
+          wait (apb_setup_edges != edges);
+        repeat (2) @(posedge pclk);
+        #(pclk_offset());
+        pulse_reset(0, 1);
+      end
+    join
+    wait_cycles(300);
+    if (variant == 0 && stall_edges != stalls)
+      fail($sformatf("req_ready fell %0d times around a presetn pulse", stall_edges - stalls));
+    stop_background();
+    wait_quiet();
+    expect_read(REG_BIST_STATUS, '0, 0);
+    arrive(0);
+    wait_quiet();
+    for (int n = model.count[0]; n > 0 && n < 3; n++)
+      arrive(0);
+    wait_quiet();
+  endtask
+
+  // Pulse rst_n at a given pclk cycle of a SETUP write
+  task automatic core_reset_in_setup(int offset);
+    int barrier;
+    int edges;
+    barrier = 40 + offset;
+    edges = apb_setup_edges;
+    start_background(TRAFFIC_READS);
+    fork
+      setup_barrier(barrier, 1);
+      begin
+        wait (apb_setup_edges != edges);
+        repeat (offset) @(posedge pclk);
+        #(pclk_offset());
+        pulse_reset(1, 0);
+      end
+    join
+    wait_engine_ready();
+    stop_background();
+    wait_quiet();
+    arrive(barrier);
+    wait_quiet();
+  endtask
+
+  // Pulse presetn at a given pclk cycle of a SETUP write, then write again at once
+  task automatic apb_reset_in_setup(int offset);
+    int first;
+    int second;
+    int edges;
+    bit even;
+    even = (offset % 2) == 0;
+    first = 60 + 4 * offset;
+    second = 61 + 4 * offset;
+    edges = apb_setup_edges;
+    start_background(TRAFFIC_ATOMICS);
+    fork
+      setup_barrier(first, even ? 1 : 200);
+      begin
+        wait (apb_setup_edges != edges);
+        repeat (offset) @(posedge pclk);
+        #(pclk_offset());
+        pulse_reset(0, 1);
+        setup_barrier(second, even ? 200 : 1, even ? EXPECT_REFUSE : EXPECT_ACCEPT, 1);
+      end
+    join
+    stop_background();
+    wait_quiet();
+    arrive(first);
+    arrive(second);
+    wait_quiet();
+    setup_barrier(first, 0, EXPECT_ACCEPT);
+    setup_barrier(second, 0, EXPECT_ACCEPT);
+  endtask
+
+  // Pulse both resets during traffic and a SETUP write, then write at the first pclk edge
+  task automatic both_resets(int offset);
+    int edges;
+    load_state();
+    edges = apb_setup_edges;
+    start_background(TRAFFIC_ATOMICS);
+    fork
+      setup_barrier(80 + offset, 1);
+      begin
+        wait (apb_setup_edges != edges);
+        repeat (offset) @(posedge pclk);
+        #(pclk_offset());
+        rst_n = 0;
+        #(0.002 * real'($urandom_range(1500)));
+        presetn = 0;
+        #(RESET_NS);
+        rst_n = 1;
+        #(0.002 * real'($urandom_range(1500)));
+        presetn = 1;
+        setup_barrier(90 + offset, 1, EXPECT_MODEL, 1);
+      end
+    join
+    wait_engine_ready();
+    stop_background();
+    wait_quiet();
+    arrive(80 + offset);
+    arrive(90 + offset);
+    check_cleared();
+  endtask
+
+  // Hold rst_n for longer and look at it over APB
+  task automatic long_core_reset();
+    load_state();
+    #(clock_offset());
+    rst_n = 0;
+    wait_cycles(50);
+    expect_read(REG_ENGINE_STATUS, 32'h2, 0);
+    setup_barrier(33, 2);
+    bist_start(1);
+    expect_read(REG_BIST_STATUS, '0, 0);
+    wait_cycles(20);
+    #(clock_offset());
+    rst_n = 1;
+
+    // Poll ENGINE_STATUS until the engine is ready
+    forever begin
+      apb_raw(0, REG_ENGINE_STATUS, '0, 1);
+      if (apb_error || apb_read_data[31:2] != 0)
+        fail($sformatf("ENGINE_STATUS read gave %h %s", apb_read_data, response_name(apb_error)));
+      if (awaiting_ready && apb_read_data[0])
+        fail("ENGINE_STATUS shows core ready before req_ready rose");
+      if (apb_read_data[0] && apb_read_data[1])
+        fail("ENGINE_STATUS shows core ready and in reset together");
+      if (apb_read_data[0])
+        break;
+    end
+    expect_read(REG_BIST_STATUS, '0, 0);
+    check_cleared();
+    arrive(33);
+    wait_quiet();
+  endtask
+
+  task automatic run_resets();
+    progress("rst_n alone in mid traffic");
+    for (int n = 0; n < 3; n++) begin
+      load_state();
+      armed = '{0, 5};
+      start_background((n == 1) ? TRAFFIC_MIXED : TRAFFIC_ATOMICS);
+      rsp_ready_percent = 80;
+      wake_ready_percent = 80;
+      wait_cycles($urandom_range(30, 300));
+      #(clock_offset());
+      pulse_reset(1, 0);
+      stop_background();
+      check_cleared();
+      rsp_ready_percent = 100;
+      wake_ready_percent = 100;
+    end
+
+    progress("presetn alone in mid traffic");
+    apb_reset_in_traffic(0);
+    apb_reset_in_traffic(1);
+
+    progress("rst_n alone in each cycle of a SETUP write");
+    for (int offset = 0; offset < 10; offset++)
+      core_reset_in_setup(offset);
+
+    progress("presetn alone in each cycle of a SETUP write");
+    for (int offset = 0; offset < 10; offset++)
+      apb_reset_in_setup(offset);
+
+    progress("both resets together");
+    for (int offset = 0; offset < 6; offset++)
+      both_resets(offset);
+
+    progress("long core reset seen over APB");
+    long_core_reset();
+  endtask
+
+  initial begin : test_resets
+    wait (started);
+    if (test == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  // Resets around BIST
+
+  // Pulse rst_n a given time after a BIST start write begins
+  task automatic core_reset_in_bist(realtime delay);
+    longint stalls;
+    int     edges;
+    edges = apb_setup_edges;
+    start_background(TRAFFIC_READS);
+    fork
+      bist_start(0);
+      begin
+        wait (apb_setup_edges != edges);
+        #(delay + pclk_offset());
+        pulse_reset(1, 0);
+      end
+    join
+    wait_engine_ready();
+
+    // Check that no run reports done or starts again
+    wait_cycles(60);
+    stalls = stall_edges;
+    repeat (8) begin
+      expect_read(REG_BIST_STATUS, '0, 0);
+      wait_cycles(160);
+    end
+    if (stall_edges != stalls)
+      fail("req_ready fell after a core reset ended a BIST run, as if a run had started again");
+    stop_background();
+    wait_quiet();
+  endtask
+
+  // Pulse presetn a given time after a BIST start write begins, then start again at once
+  task automatic apb_reset_in_bist(realtime delay);
+    int edges;
+    edges = apb_setup_edges;
+    start_background(TRAFFIC_READS);
+    fork
+      bist_start(0);
+      begin
+        wait (apb_setup_edges != edges);
+        #(delay + pclk_offset());
+        pulse_reset(0, 1);
+      end
+    join
+
+    // Check that the APB view is cleared and no stale done appears
+    expect_read(REG_BIST_STATUS, '0, 0, 1);
+    apb_raw(1, REG_BIST_CONTROL, 32'h1, 1);
+    $display("%s: start right after presetn ended %s", test, response_name(apb_error));
+    if (!apb_error) begin
+      bist_write_cycle = apb_end_cycle;
+      model.bist_started();
+      bist_wait_done();
+      bist_check_result('0);
+    end else begin
+      repeat (8) begin
+        apb_raw(0, REG_BIST_STATUS, '0, 1);
+        if (apb_read_data[0])
+          fail("BIST_STATUS shows done after presetn although no run was started since");
+        wait_cycles(200);
+      end
+      bist_start();
+      bist_wait_done();
+      bist_check_result('0);
+    end
+    stop_background();
+    wait_quiet();
+  endtask
+
+  // Stall bank 0 behind a walk, abandon a SETUP with presetn, and write again
+  task automatic stalled_setup_and_reset(int variant);
+    int      abandoned;
+    int      next;
+    int      edges;
+    realtime released;
+    abandoned = (variant == 0) ? 16 : 24;
+    next = (variant == 0) ? 20 : 28;
+    setup_barrier(8, 40, EXPECT_ACCEPT);
+    setup_barrier(12, 2, EXPECT_ACCEPT);
+    repeat (39) arrive(8);
+    arrive(12);
+    wait_quiet();
+    wake_stop = 1;
+    arrive(8);
+    arrive(12);
+    wait_cycles(100);
+    released = 0.0;
+    edges = apb_setup_edges;
+    fork
+      setup_barrier(abandoned, (variant == 0) ? 200 : 1);
+      begin
+        wait (apb_setup_edges != edges);
+        repeat (6) @(posedge pclk);
+        #(pclk_offset());
+        pulse_reset(0, 1);
+        fork
+          setup_barrier(next, (variant == 0) ? 1 : 200, (variant == 0) ? EXPECT_ACCEPT : EXPECT_REFUSE, 1);
+          begin
+            wait_cycles(400);
+            released = $realtime;
+            wake_stop = 0;
+          end
+        join
+        if (released == 0.0 || apb_end_time < released)
+          fail("SETUP write after presetn ended while the bank still held the abandoned one");
+      end
+    join
+    wait_quiet();
+    arrive(abandoned);
+    arrive(next);
+    wait_quiet();
+    setup_barrier(abandoned, 0, EXPECT_ACCEPT);
+    setup_barrier(next, 0, EXPECT_ACCEPT);
+    setup_barrier(8, 0, EXPECT_ACCEPT);
+    setup_barrier(12, 0, EXPECT_ACCEPT);
+  endtask
+
+  task automatic run_reset_bist();
+    longint  start;
+    longint  run_length;
+    realtime run_ns;
+    progress("reference BIST run");
+    bist_start();
+    start = apb_start_cycle;
+    bist_wait_done();
+    run_length = bist_done_cycle - start;
+    bist_check_result('0);
+    run_ns = real'(run_length) * period_ns;
+    $display("%s: a run ends %0d cycles after its start write begins", test, run_length);
+
+    progress("rst_n alone during a BIST run");
+    for (int offset = 0; offset < 5; offset++)
+      core_reset_in_bist(real'(offset) * PCLK_NS);
+    for (int offset = 1; offset <= 4; offset++)
+      core_reset_in_bist(run_ns - real'(offset) * 1.5 * PCLK_NS);
+
+    progress("presetn alone during a BIST run");
+    for (int offset = 0; offset < 3; offset++)
+      apb_reset_in_bist(real'(offset) * PCLK_NS);
+    for (int offset = 1; offset <= 4; offset++)
+      apb_reset_in_bist(run_ns - real'(offset) * 1.5 * PCLK_NS);
+
+    progress("rst_n alone during a second run");
+    bist_start();
+    bist_wait_done();
+    bist_check_result('0);
+    core_reset_in_bist(run_ns / 2.0);
+
+    progress("SETUP held by a stalled bank, then presetn");
+    stalled_setup_and_reset(0);
+    stalled_setup_and_reset(1);
+  endtask
+
+  initial begin : test_reset_bist
+    wait (started);
+    if (test == "reset_bist") begin
+      run_reset_bist();
+      finish_run();
+    end
+  end
+
+  // BIST
+
+  task automatic run_bist();
+    progress("registers before any run");
+    expect_read(REG_BIST_STATUS, '0, 0);
+    expect_read(REG_BIST_FAIL, '0, 0);
+    expect_read(REG_ENGINE_STATUS, 32'h1, 0);
+    expect_read(REG_SETUP, '0, 0);
+    expect_read(REG_BIST_CONTROL, '0, 0);
+    for (int address = 0; address < WORDS; address++)
+      void'(send(OP_SWAP, 32'(address), random_64() | 64'd1, '0));
+    for (int bank = 0; bank < 4; bank++) begin
+      setup_barrier(bank + 4, 10, EXPECT_ACCEPT);
+      repeat (5) arrive(bank + 4);
+    end
+    wait_quiet();
+
+    progress("quiet BIST run");
+    bist_start();
+    bist_wait_done();
+    $display("FIGURE bist_cycles %0d", bist_took);
+    bist_check_result('0);
+
+    progress("memories read as zero after the run");
+    for (int address = 0; address < WORDS; address++)
+      void'(send(OP_FETCH_ADD, 32'(address), '0, '0));
+    for (int barrier = 0; barrier < BARRIERS; barrier++)
+      arrive(barrier);
+    wait_quiet();
+    for (int bank = 0; bank < 4; bank++) begin
+      setup_barrier(bank + 4, 2, EXPECT_ACCEPT);
+      repeat (2) arrive(bank + 4);
+    end
+    wait_quiet();
+
+    progress("start during a run is refused, start bit clear has no effect");
+    bist_start();
+    expect_write(REG_BIST_CONTROL, 32'h1, 1, 1);
+    expect_write(REG_BIST_CONTROL, 32'hffff_fffe, 0, 1);
+    bist_wait_done();
+    expect_write(REG_BIST_CONTROL, 32'h0, 0, 1);
+    bist_check_result('0);
+
+    progress("register decode");
+    expect_read(REG_SETUP, '0, 0);
+    expect_read(REG_BIST_CONTROL, '0, 0);
+    expect_read(REG_ENGINE_STATUS, 32'h1, 0);
+    expect_read(12'h014, '0, 1);
+    expect_read(12'h100, '0, 1);
+    expect_read(12'hffc, '0, 1);
+    expect_read(12'h001, '0, 1);
+    expect_read(12'h00a, '0, 1);
+    expect_write(REG_BIST_STATUS, 32'h0, 1);
+    expect_write(REG_BIST_FAIL, 32'hffff_ffff, 1);
+    expect_write(REG_ENGINE_STATUS, 32'h0, 1);
+    expect_write(12'h014, 32'h1, 1);
+    expect_write(12'h804, 32'h1, 1);
+    expect_write(12'h005, 32'h1, 1);
+    expect_write(12'h002, 32'h0000_0501, 1);
+    bist_check_result('0);
+    arrive(1);
+    wait_quiet();
+
+    progress("run started right after a completion with many waiters");
+    setup_barrier(3, 61, EXPECT_ACCEPT);
+    repeat (60) arrive(3);
+    wait_quiet();
+    wake_ready_percent = 50;
+    repeat (100) send_random_atomic(random_word());
+    watched_accepted = 0;
+    watched_handle = send(OP_BARRIER_ARRIVE, 3, '0, '0);
+    repeat (400) send_random_atomic(random_word());
+    wait (watched_accepted);
+    bist_start();
+    bist_wait_done();
+    if (model.expected[3].size() != 0 || model.seen[3].size() != 0)
+      fail("BIST finished before every wake of barrier 3 was sent");
+    bist_check_result('0);
+    wake_ready_percent = 100;
+    wait_quiet();
+
+    progress("setups during a run are held and performed after it");
+    bist_start();
+    setup_barrier(11, 4, EXPECT_ACCEPT, 1);
+    setup_barrier(15, 3, EXPECT_ACCEPT, 1);
+    expect_read(REG_BIST_STATUS, 32'h5, 0, 1);
+    repeat (4) arrive(11);
+    repeat (3) arrive(15);
+    wait_quiet();
+  endtask
+
+  initial begin : test_bist
+    wait (started);
+    if (test == "bist") begin
+      run_bist();
+      finish_run();
+    end
+  end
+
+  task automatic run_bist_fault();
+    int          fault_bank;
+    int          fault_memory;
+    logic [23:0] failures;
+    failures = '0;
+    fault_bank = -1;
+    fault_memory = -1;
+    if ($value$plusargs("fault_bank=%d", fault_bank) && $value$plusargs("fault_memory=%d", fault_memory))
+      failures[6 * fault_bank + fault_memory] = 1'b1;
+    progress($sformatf("BIST with a fault in bank %0d memory %0d", fault_bank, fault_memory));
+
+    // Keep traffic away from the faulty bank
+    repeat (400) send_random_atomic(bank_word((fault_bank + 1 + $urandom_range(2)) % 4, $urandom_range(511)));
+    wait_quiet();
+    bist_start();
+    bist_wait_done();
+    bist_check_result(failures);
+
+    progress("traffic after the run, and a second run");
+    repeat (400) send_random_atomic(bank_word((fault_bank + 1 + $urandom_range(2)) % 4, $urandom_range(511)));
+    wait_quiet();
+    bist_start();
+    bist_wait_done();
+    bist_check_result(failures);
+
+    progress("either reset clears the result");
+    @(posedge pclk);
+    #(pclk_offset());
+    pulse_reset(0, 1);
+    expect_read(REG_BIST_STATUS, '0, 0, 1);
+    expect_read(REG_BIST_FAIL, '0, 0, 1);
+    bist_start();
+    bist_wait_done();
+    bist_check_result(failures);
+    #(clock_offset());
+    pulse_reset(1, 0);
+    wait_engine_ready();
+    repeat (4) @(posedge pclk);
+    expect_read(REG_BIST_STATUS, '0, 0, 1);
+    expect_read(REG_BIST_FAIL, '0, 0, 1);
+  endtask
+
+  initial begin : test_bist_fault
+    wait (started);
+    if (test == "bist_fault") begin
+      run_bist_fault();
+      finish_run();
+    end
+  end
+
+  // Setups held by the engine
+
+  task automatic run_setups();
+    progress("back-to-back setups into one bank during the clear pass");
+    #(clock_offset());
+    pulse_reset(1, 0);
+    repeat (5) @(posedge pclk);
+    if (!awaiting_ready)
+      $display("%s: note: the clear pass ended before the first setup", test);
+    setup_barrier(1, 3, EXPECT_ACCEPT, 1);
+    setup_barrier(5, 4, EXPECT_ACCEPT, 1);
+    setup_barrier(9, 2, EXPECT_ACCEPT, 1);
+    wait_engine_ready();
+    repeat (3) arrive(1);
+    repeat (4) arrive(5);
+    repeat (2) arrive(9);
+    wait_quiet();
+
+    progress("setup while rsp_ready stalls the bank");
+    rsp_stop = 1;
+    repeat (100) void'(send(OP_FETCH_ADD, bank_word(2, $urandom_range(511)), 64'd1, '0));
+    wait_cycles(100);
+    fork
+      setup_barrier(2, 5, EXPECT_ACCEPT);
+      begin
+        wait_cycles(300);
+        rsp_stop = 0;
+      end
+    join
+    repeat (5) arrive(2);
+    wait_quiet();
+
+    progress("setup while a walk stalls the bank");
+    setup_barrier(6, 30, EXPECT_ACCEPT);
+    setup_barrier(10, 1, EXPECT_ACCEPT);
+    repeat (29) arrive(6);
+    wait_quiet();
+    wake_stop = 1;
+    arrive(6);
+    arrive(10);
+    repeat (20) void'(send(OP_FETCH_ADD, bank_word(2, $urandom_range(511)), 64'd1, '0));
+    wait_cycles(100);
+    fork
+      setup_barrier(14, 3, EXPECT_ACCEPT);
+      begin
+        wait_cycles(400);
+        wake_stop = 0;
+      end
+    join
+    repeat (3) arrive(14);
+    wait_quiet();
+
+    progress("setups during a run are held");
+    bist_start();
+    setup_barrier(18, 5, EXPECT_ACCEPT, 1);
+    setup_barrier(22, 2, EXPECT_ACCEPT, 1);
+    expect_read(REG_BIST_STATUS, 32'h5, 0, 1);
+    repeat (5) arrive(18);
+    repeat (2) arrive(22);
+    arrive(2);
+    wait_quiet();
+
+    progress("refused setups leave the barrier as it was");
+    setup_barrier(18, 4, EXPECT_ACCEPT);
+    repeat (2) arrive(18);
+    wait_quiet();
+    setup_barrier(18, 9, EXPECT_REFUSE);
+    setup_barrier(26, 200, EXPECT_REFUSE);
+    repeat (2) arrive(18);
+    arrive(26);
+    wait_quiet();
+  endtask
+
+  initial begin : test_setups
+    wait (started);
+    if (test == "setups") begin
+      run_setups();
+      finish_run();
+    end
+  end
+
+endmodule
