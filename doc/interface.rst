@@ -169,7 +169,7 @@ Response word
      - NO_ENTRY
      - a non-completing arrival when the bank has no free waiter entry
 
-A request with an error status has no other effect. A compare-swap whose comparison fails still returns OK.
+A request with an error status has no other effect. A request with both a bad opcode and a bad address returns BAD_OPCODE. A compare-swap whose comparison fails still returns OK.
 
 Banks and ordering
 ------------------
@@ -268,13 +268,15 @@ Both resets are asynchronous on assertion and are released inside the design on 
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Clears every word, barrier and waiter, the queues and all traffic in flight, and the BIST result. Requests, responses and wakes in flight are lost. ``req_ready`` stays low until the engine is out of reset, which takes at most 200 core cycles after ``rst_n`` rises. An APB write in progress, or one started while the core side is in reset, ends with ``apb_pslverr``. A BIST run in progress is abandoned and never reports done.
+     - Clears every word, barrier and waiter, the queues and all traffic in flight, and the BIST result, so BIST_STATUS reads zero. Requests, responses and wakes in flight are lost. ``req_ready`` stays low until the engine is out of reset, which takes at most 200 core cycles after ``rst_n`` rises. A write started while the core side is in reset ends with ``apb_pslverr``. A write in progress ends with ``apb_pslverr`` unless the core side had already answered it, so a write that ends within 40 ns after ``rst_n`` falls may end either way. A BIST run in progress is abandoned and never reports done.
    * - ``presetn`` alone
-     - Clears the APB interface and the BIST status seen over APB. A SETUP write in progress is abandoned on the APB side and the bank may or may not perform it. A BIST run in progress completes on the core side, but its result is discarded. Core traffic continues without interruption. After ``presetn`` rises, a new write is held with ``apb_pready`` low until the core side has finished any operation abandoned by the reset, so that it is never answered with an earlier operation's result.
+     - Clears the APB interface and the BIST status seen over APB. A SETUP write in progress is abandoned on the APB side and the bank may or may not perform it. A BIST run in progress completes on the core side, but its result is discarded, and BIST_STATUS reads zero from the first ``pclk`` edge after ``presetn`` falls. Core traffic continues without interruption. After ``presetn`` rises, a new write is held with ``apb_pready`` low until the core side has finished any operation abandoned by the reset, so that it is never answered with an earlier operation's result.
    * - both
      - Everything above.
 
-No port accepts a transfer while the logic behind it is in reset. ``req_ready`` is low while ``rst_n`` is low and until every bank has cleared its memories after reset. ``apb_pready`` is low while ``presetn`` is low. ``rsp_valid`` and ``wake_valid`` are low while ``rst_n`` is low and until the first response or wake after it. ENGINE_STATUS shows core ready once the engine accepts requests.
+No port accepts a transfer while the logic behind it is in reset. ``req_ready``, ``rsp_valid`` and ``wake_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls, and a request taken before that is lost. ``req_ready`` stays low until every bank has cleared its memories after reset, and ``rsp_valid`` and ``wake_valid`` stay low until the first response or wake after it. ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls until ``presetn`` rises. ENGINE_STATUS shows core ready once the engine accepts requests.
+
+The clear pass after ``rst_n`` counts as reset for the request port only. A SETUP write during the clear pass is held with ``apb_pready`` low and performed once the pass has ended, and it is not refused.
 
 An access in the first cycle after a reset ends is allowed. A request offered from the first ``clk`` edge after ``rst_n`` rises is taken once ``req_ready`` is high. An APB transfer may start at the first ``pclk`` edge after ``presetn`` rises.
 
