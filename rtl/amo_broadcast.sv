@@ -28,18 +28,16 @@ module amo_broadcast
   output logic                      empty
 );
 
-  localparam int COUNT_BITS = $clog2(REQUEST_CREDITS + 1);
-
-  logic [COUNT_BITS-1:0] credit_count [4];
-  logic [3:0]            credit_available;
-  logic [3:0]            credit_full;
-  logic [3:0]            spend;
+  logic [REQUEST_CREDITS-1:0] credit_level [4];
+  logic [3:0]                 credit_available;
+  logic [3:0]                 credit_full;
+  logic [3:0]                 spend;
 
   // Credit state
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      credit_available[bank] = credit_count[bank] != '0;
-      credit_full[bank] = credit_count[bank] == COUNT_BITS'(REQUEST_CREDITS);
+      credit_available[bank] = credit_level[bank][0];
+      credit_full[bank] = credit_level[bank][REQUEST_CREDITS-1];
     end
   end
 
@@ -55,14 +53,16 @@ module amo_broadcast
   end
 
   // Count credits, starting from none until the banks grant them
+  // Each count is a thermometer code, because the spend arrives late from the ingress head and then only has
+  // to pick between shifted copies.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (!rst_n)
-        credit_count[bank] <= '0;
+        credit_level[bank] <= '0;
       else if (bank_req_credit[bank] && !spend[bank])
-        credit_count[bank] <= credit_count[bank] + 1'b1;
+        credit_level[bank] <= {credit_level[bank][REQUEST_CREDITS-2:0], 1'b1};
       else if (!bank_req_credit[bank] && spend[bank])
-        credit_count[bank] <= credit_count[bank] - 1'b1;
+        credit_level[bank] <= {1'b0, credit_level[bank][REQUEST_CREDITS-1:1]};
     end
   end
 

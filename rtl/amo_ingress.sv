@@ -5,6 +5,7 @@ module amo_ingress
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      enable,
 
   // Request port
@@ -39,6 +40,7 @@ module amo_ingress
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_enable(enable),
     .in_valid(req_valid),
     .in_ready(req_ready),

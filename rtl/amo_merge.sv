@@ -5,6 +5,7 @@ module amo_merge #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Bank buffer heads
   input  logic [3:0]       in_valid,
@@ -18,27 +19,33 @@ module amo_merge #(
 );
 
   logic [1:0]       last;
+  logic [3:0]       ahead [4];
   logic [3:0]       grant;
   logic [1:0]       grant_index;
   logic             room;
   logic             any;
   logic [WIDTH-1:0] selected;
+  logic             data_clk;
 
   assign room = !out_valid || out_ready;
   assign any = in_valid != '0;
 
-  // Grant the first valid bank after the last one served
+  // Rank the banks from the one after the last served
+  // The ranking comes from a flop, so the late valids from the bank buffers pass only one AND-OR to the grant.
   always_comb begin
-    grant = '0;
-    grant_index = last;
-    for (int offset = 4; offset >= 1; offset--) begin
-      if (in_valid[2'(last + offset)]) begin
-        grant = '0;
-        grant[2'(last + offset)] = 1'b1;
-        grant_index = 2'(last + offset);
-      end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int other = 0; other < 4; other++)
+        ahead[bank][other] = 2'(other - last - 1) < 2'(bank - last - 1);
     end
   end
+
+  // Grant the first valid bank in that order
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      grant[bank] = in_valid[bank] && (in_valid & ahead[bank]) == '0;
+  end
+
+  assign grant_index = {grant[3] || grant[2], grant[3] || grant[1]};
 
   assign in_pop = room ? grant : '0;
 
@@ -60,9 +67,15 @@ module amo_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (room)
-      out_data <= selected;
+  amo_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(room),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= selected;
   end
 
 endmodule

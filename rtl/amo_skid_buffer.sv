@@ -5,6 +5,7 @@ module amo_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Upstream
   input  logic             in_enable,
@@ -25,6 +26,8 @@ module amo_skid_buffer #(
   logic             in_fire;
   logic             main_free;
   logic             skid_valid_next;
+  logic             main_clk;
+  logic             skid_clk;
 
   assign in_fire = in_valid && in_ready;
   assign main_free = !out_valid || out_ready;
@@ -39,9 +42,15 @@ module amo_skid_buffer #(
       out_valid <= skid_valid || in_fire;
   end
 
-  always_ff @(posedge clk) begin
-    if (main_free)
-      out_data <= skid_valid ? skid_data : in_data;
+  amo_clock_gate u_main_clock_gate (
+    .clk(clk),
+    .enable(main_free),
+    .test_enable(scan_en),
+    .gated_clk(main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
   end
 
   // Skid register, loaded whenever it is free so that its enable is a flop
@@ -52,9 +61,15 @@ module amo_skid_buffer #(
       skid_valid <= skid_valid_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid)
-      skid_data <= in_data;
+  amo_clock_gate u_skid_clock_gate (
+    .clk(clk),
+    .enable(!skid_valid),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
   // Ready for the next cycle

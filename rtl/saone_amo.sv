@@ -174,6 +174,7 @@ module saone_amo
   amo_ingress u_ingress (
     .clk(clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .enable(ingress_enable),
     .req_valid(req_valid),
     .req_ready(req_ready),
@@ -301,6 +302,7 @@ module saone_amo
     ) u_buffer (
       .clk(clk),
       .rst_n(core_reset_n),
+      .scan_en(scan_en),
       .push_valid(bank_rsp_valid[bank]),
       .push_data(bank_rsp_data[bank]),
       .credit(bank_rsp_credit[bank]),
@@ -324,6 +326,7 @@ module saone_amo
   ) u_rsp_merge (
     .clk(clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .in_valid(rsp_merge_valid),
     .in_data(rsp_merge_data),
     .in_pop(rsp_merge_pop),
@@ -337,6 +340,7 @@ module saone_amo
   ) u_rsp_egress (
     .clk(clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .in_enable(1'b1),
     .in_valid(rsp_merged_valid),
     .in_ready(rsp_merged_ready),
@@ -355,6 +359,7 @@ module saone_amo
     ) u_buffer (
       .clk(clk),
       .rst_n(core_reset_n),
+      .scan_en(scan_en),
       .push_valid(bank_wake_valid[bank]),
       .push_data(bank_wake_data[bank]),
       .credit(bank_wake_credit[bank]),
@@ -374,6 +379,7 @@ module saone_amo
   ) u_wake_merge (
     .clk(clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .in_valid(wake_head_valid),
     .in_data(wake_merge_data),
     .in_pop(wake_pop),
@@ -387,6 +393,7 @@ module saone_amo
   ) u_wake_egress (
     .clk(clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .in_enable(1'b1),
     .in_valid(wake_merged_valid),
     .in_ready(wake_merged_ready),

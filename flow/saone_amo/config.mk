@@ -10,6 +10,11 @@ export WORK_HOME = $(REPO_DIR)/build/saone_amo/orfs
 # Sources
 export VERILOG_FILES := $(shell python3 $(REPO_DIR)/flow/saone_amo/spine_files.py $(REPO_DIR)/rtl)
 export SYNTH_HDL_FRONTEND = slang
+
+# Leave adders to ABC
+# The platform's adder map finds half adders in the buffers' push and pop selects and maps them to HAxp5, a weak
+# cell that DONT_USE_CELLS otherwise bars, which put 75 ps on the late pop.
+export ADDER_MAP_FILE =
 export SDC_FILE = $(REPO_DIR)/flow/constraints/saone_amo_func.sdc
 
 # Hardened bank

@@ -16,7 +16,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup in func, which bist shares and shift meets with room to spare
-repair_timing -setup -skip_pin_swap -max_passes 10
+# Repair to 50 ps of slack, because the bank-to-merge paths otherwise keep the weak drivers that placement gave
+# them, and the clock tree and routing will take part of that margin.
+repair_timing -setup -skip_pin_swap -max_passes 10 -setup_margin 50
 
 # Legalize the repairs and check the result
 detailed_placement

@@ -16,15 +16,32 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 puts "saone_amo: bank outline $bank_width x $bank_height um"
 
+# Count the pins of each edge in the pin order
+set edge_pins [dict create]
+set file [open $::env(REPO_DIR)/flow/pins/saone_amo.pins]
+while {[gets $file line] >= 0} {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[regexp {^edge\s+(\w+)$} $line -> edge]} {
+    dict set edge_pins $edge 0
+  } elseif {[regexp {^\w+\[(\d+):(\d+)\]$} $line -> first last]} {
+    dict incr edge_pins $edge [expr {abs($last - $first) + 1}]
+  } else {
+    dict incr edge_pins $edge
+  }
+}
+close $file
+set busier_pins [tcl::mathfunc::max {*}[dict values $edge_pins]]
+
 # Size the spine
-# The spine's width is set by its edge pins. About half of the ports leave through each of the south and north
-# edges, on every other M5 track (0.096 um) and every other M7 track (0.128 um), which gives 18.2 pins per um.
-# Power straps on M5 and M7 take about 9% of those tracks, and 1 um is kept clear at each end.
+# The spine's width is set by the busier of the south and north edges. Its pins sit on every other M5 track
+# (0.096 um) and every other M7 track (0.128 um), which gives 18.2 pins per um. Power straps on M5 and M7 take
+# about 9% of those tracks, and 1 um is kept clear at each end.
 set port_count [llength [$block getBTerms]]
-set edge_pins [expr {($port_count + 1) / 2}]
 set pins_per_um [expr {1.0 / 0.096 + 1.0 / 0.128}]
-set spine_width [expr {$edge_pins / $pins_per_um / 0.91 + 2.0}]
-puts "saone_amo: $port_count ports, $edge_pins on the busier edge, spine [format %.2f $spine_width] um wide"
+set spine_width [expr {$busier_pins / $pins_per_um / 0.91 + 2.0}]
+puts "saone_amo: $port_count ports, [dict get $edge_pins south] south and [dict get $edge_pins north] north,\
+  spine [format %.2f $spine_width] um wide"
 
 # Size the die
 # Banks sit 2.16 um (8 rows) inside the die. The south and north banks are about 5 um apart, a plain routing

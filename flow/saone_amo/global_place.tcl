@@ -7,7 +7,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
 # Give every constant its own tie cell
-# The spine's unused scan outputs on the north edge would otherwise share one tie cell.
+# Synthesis leaves one tie cell for all constants, which would otherwise be pulled across the die.
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
@@ -129,5 +129,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Stitch the spine's chains by location
+# The banks' chains take the first scan ports, so the spine's start behind them (28 chains from port 64).
+set bank_chains [llength [lsearch -all [lmap pin [[[$block findInst u_bank0] getMaster] getMTerms] {$pin getName}] scan_in*]]
+set stitch_script $::env(REPO_DIR)/flow/scripts/scan_stitch.tcl
+set ::scan_first_chain [expr {4 * $bank_chains}]
+set ::scan_chain_count [expr {[llength [get_ports scan_in*]] - $::scan_first_chain}]
+set ::scan_report_file $::env(TOP_BUILD)/reports/3_scan_chains.rpt
+puts "saone_amo: sourcing $stitch_script for $::scan_chain_count chains from scan port $::scan_first_chain"
+source $stitch_script
 
 write_db $::env(TOP_BUILD)/3_2_gplace.odb

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/spine_unit"
 mkdir -p "$build"
 
-spine="amo_pkg amo_sync amo_reset_sync amo_passthrough amo_skid_buffer amo_ingress amo_broadcast
+spine="amo_pkg amo_clock_gate amo_sync amo_reset_sync amo_passthrough amo_skid_buffer amo_ingress amo_broadcast
        amo_credit_buffer amo_merge amo_config_agent amo_bist_sequencer amo_command_port amo_apb_slave saone_amo"
 files=""
 for module in $spine; do
@@ -18,7 +18,7 @@ if [ -n "$1" ] && [ "${1#+}" = "$1" ]; then
   bank="$1"
   shift
 else
-  bank=$(ls "$root"/rtl/*.sv | grep -v -e amo_pkg.sv -e amo_clock_gate.sv)
+  bank=$(ls "$root"/rtl/*.sv | grep -v -e amo_pkg.sv)
   for module in $spine; do
     bank=$(echo "$bank" | grep -v "/$module.sv")
   done
@@ -28,7 +28,7 @@ fi
 echo "building the spine testbench in $build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module spine_tb -Mdir "$build/obj" -o spine_tb \
-  $files $bank "$root/tests/spine/spine_tb.sv" > "$build/verilator.log" 2>&1 || {
+  $files $bank "$root/tests/spine/ICGx1_ASAP7_75t_R.sv" "$root/tests/spine/spine_tb.sv" > "$build/verilator.log" 2>&1 || {
   tail -40 "$build/verilator.log"
   exit 1
 }
