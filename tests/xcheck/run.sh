@@ -18,14 +18,15 @@ if [ "${1:-}" = "selftest" ]; then
   rtl_dir="$out/broken"
 fi
 
-# Compile without the unused clock-gate wrapper, whose kit cell Icarus lacks
+# Compile the RTL with the kit's own model of the clock-gate cell
 sources=("$rtl_dir/amo_pkg.sv")
 for file in "$rtl_dir"/*.sv; do
   case "$(basename "$file")" in
-    amo_pkg.sv|amo_clock_gate.sv) ;;
+    amo_pkg.sv) ;;
     *) sources+=("$file") ;;
   esac
 done
+sources+=("$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 echo "xcheck: compiling ${#sources[@]} RTL files with Icarus"
 iverilog -g2012 -o "$out/xcheck.vvp" "${sources[@]}" tb/models/*.sv tests/xcheck/saone_amo_xcheck_tb.sv
 
