@@ -50,10 +50,10 @@ from = ["rst_n", "presetn"]
 reason = "outside reset pins, each released through its own two-flop synchronizer"
 
 # Scan ports outside shift
-# scan_en is held low in func and bist, so the chain ends carry no data there. The SDC gives them a zero
-# outside delay against clk, which keeps every path constrained.
+# scan_en is held low in func and bist, so the chain ends carry no data there. They get a small outside
+# budget against clk, which keeps every path constrained.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]

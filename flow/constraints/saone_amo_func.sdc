@@ -64,11 +64,11 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
-# They carry no functional data, so they are timed against clk with no outside budget, which keeps every path
-# constrained without letting the chains bind here. shift times them at their own budget.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# They carry no functional data while scan_en is low, so they get a small outside budget of 100 ps against clk,
+# which keeps every path constrained without letting the chains bind here. shift times them at their own budget.
+set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets
