@@ -3,9 +3,9 @@
 CI_OUT = build/ci
 CI_TOOLS = signoff verilator iverilog vvp yosys openroad sta python3
 
-.PHONY: ci ci-tools ci-function-top ci-function-bank ci-xcheck ci-flow ci-early-bank ci-early-top ci-floorplan
+.PHONY: ci ci-tools ci-function-top ci-function-bank ci-xcheck ci-flow ci-early-bank ci-early-top ci-floorplan scan-shift-bank
 
-ci: ci-tools ci-function-top ci-function-bank ci-xcheck ci-flow ci-floorplan ci-early-bank ci-early-top
+ci: ci-tools ci-function-top ci-function-bank ci-xcheck ci-flow ci-floorplan scan-shift-bank ci-early-bank ci-early-top
 	@echo "ci: every check passed"
 
 # Check that every tool is installed
@@ -35,6 +35,11 @@ ci-flow:
 # Hold the placed bank to the floorplan and scan targets, and show that the check fails on bad input
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
+	python3 tests/scan/check_chains.py $(BANK_BUILD)/3_scan_chains.rpt --chains 16
+	@mkdir -p $(CI_OUT)
+	sed 's/^\(0 *[a-z]* *\)[0-9]*/\1301/' $(BANK_BUILD)/3_scan_chains.rpt > $(CI_OUT)/long_chain.rpt
+	! python3 tests/scan/check_chains.py $(CI_OUT)/long_chain.rpt --chains 16
+	@echo "ci: the chain check failed on a chain of 301 flops, as it must"
 
 # Judge constraints and taps before routing
 ci-early-bank: ci-flow
@@ -43,3 +48,14 @@ ci-early-bank: ci-flow
 ci-early-top:
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/saone_amo.toml --early build/saone_amo/1_synth.v --out $(CI_OUT)/saone_amo_early -j $(THREADS)
+
+# Shift a pattern through every chain of the placed bank, and show that a wrong chain length fails
+SCAN_OUT = build/scan
+scan-shift-bank: $(BANK_BUILD)/3_place.odb
+	@mkdir -p $(SCAN_OUT)/amo_bank
+	SCAN_DB=$(BANK_BUILD)/3_place.odb SCAN_NETLIST=$(SCAN_OUT)/amo_bank/amo_bank.v \
+	  openroad -no_init -exit tests/scan/write_netlist.tcl > $(SCAN_OUT)/amo_bank/write_netlist.log 2>&1
+	python3 tests/scan/scan_shift.py --top amo_bank --netlist $(SCAN_OUT)/amo_bank/amo_bank.v \
+	  --chains $(BANK_BUILD)/3_scan_chains.rpt --out $(SCAN_OUT)/amo_bank
+	python3 tests/scan/scan_shift.py --top amo_bank --netlist $(SCAN_OUT)/amo_bank/amo_bank.v \
+	  --chains $(BANK_BUILD)/3_scan_chains.rpt --out $(SCAN_OUT)/amo_bank_selftest --break-chain 3
