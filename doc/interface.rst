@@ -274,7 +274,7 @@ Both resets are asynchronous on assertion and are released inside the design on 
    * - both
      - Everything above.
 
-No port accepts a transfer while the logic behind it is in reset. ``req_ready``, ``rsp_valid`` and ``wake_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls, and a request taken before that is lost. ``req_ready`` stays low until every bank has cleared its memories after reset, and ``rsp_valid`` and ``wake_valid`` stay low until the first response or wake after it. ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls until ``presetn`` rises. ENGINE_STATUS shows core ready once the engine accepts requests.
+No port accepts a transfer while the logic behind it is in reset. ``req_ready``, ``rsp_valid`` and ``wake_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls, and a request taken before that is lost. ``req_ready`` stays low until every bank has cleared its memories after reset, and ``rsp_valid`` and ``wake_valid`` stay low until the first response or wake after it. ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` falls until ``presetn`` rises. ENGINE_STATUS shows core ready once the engine accepts requests.
 
 The clear pass after ``rst_n`` counts as reset for the request port only. A SETUP write during the clear pass is held with ``apb_pready`` low and performed once the pass has ended, and it is not refused.
 
@@ -295,6 +295,12 @@ The request port accepts one request per cycle indefinitely while responses and 
 Memory test model
 -----------------
 
-The simulation models of the two memory macros inject a stuck-at fault when you give plusargs ``+fault_bank=B`` and ``+fault_memory=M``, with ``B`` from 0 to 3 and ``M`` from 0 to 5 in the numbering of the register map. Bit 0 of row 1 of that one memory then reads as 1 whatever is written, so a BIST run must flag exactly bit ``6 * B + M`` of BIST_FAIL.
+The simulation models of the two memory macros inject a fault when you give plusargs ``+fault_bank=B`` and ``+fault_memory=M``, with ``B`` from 0 to 3 and ``M`` from 0 to 5 in the numbering of the register map. Bit 0 of row 1 of that one memory then reads as 1 whatever is written. These plusargs change the fault:
+
+- ``+fault_value=0`` makes the bit read as 0 instead.
+- ``+fault_bit=N`` and ``+fault_row=R`` move the fault to bit ``N`` of row ``R``.
+- ``+fault_aggressor=A`` makes it a coupling fault instead of a stuck bit. A write that raises that bit of row ``A`` from 0 to 1 also sets it in the faulty row.
+
+In every case a BIST run must flag exactly bit ``6 * B + M`` of BIST_FAIL.
 
 A memory model read and write of one row in the same cycle returns an unknown value. The engine never uses such a read.

@@ -103,6 +103,9 @@ package amo_ref_pkg;
     int          generation [BARRIERS];
     logic [31:0] waiters [BARRIERS][$];
     bit          uncertain [BARRIERS];
+
+    // Barriers whose wake generations the bench checks itself, because a setup has no fixed place among them
+    bit          free_generation [BARRIERS];
     int          reserved [BANKS];
     int          stored [BANKS];
 
@@ -147,6 +150,7 @@ package amo_ref_pkg;
         generation[barrier] = 0;
         waiters[barrier].delete();
         uncertain[barrier] = 0;
+        free_generation[barrier] = 0;
         expected[barrier].delete();
         seen[barrier].delete();
         last_wake_cycle[barrier] = -1;
@@ -170,6 +174,7 @@ package amo_ref_pkg;
         generation[barrier] = 0;
         waiters[barrier].delete();
         uncertain[barrier] = 0;
+        free_generation[barrier] = 0;
       end
       reserved[bank] = 0;
       stored[bank] = 0;
@@ -454,7 +459,7 @@ package amo_ref_pkg;
         seen_wake_t got;
         want = expected[barrier].pop_front();
         got = seen[barrier].pop_front();
-        if (got.handle != want.handle || got.generation != want.generation) begin
+        if (got.handle != want.handle || (!free_generation[barrier] && got.generation != want.generation)) begin
           bench_fail($sformatf("barrier %0d woke handle %h generation %0d, expected handle %h generation %0d",
                                barrier, got.handle, got.generation, want.handle, want.generation));
           return;

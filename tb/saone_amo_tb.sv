@@ -18,6 +18,7 @@ module saone_amo_tb;
   // Let outputs follow an asynchronous reset assertion within three clock edges, since the reset
   // reaches the port flops through a synchronizer.
   localparam int RESET_SETTLE_EDGES = 3;
+  localparam int APB_SETTLE_EDGES = 1;
 
   // Allow four pclk periods for a reset or an acknowledge to cross between the clock domains.
   localparam realtime CROSSING_NS = 40.0;
@@ -121,6 +122,11 @@ module saone_amo_tb;
   longint       lone_max;
   logic [31:0]  watched_handle;
   bit           watched_accepted;
+  longint       watched_cycle;
+  bit           ready_seen;
+  longint       ready_fall_cycle;
+  longint       ready_delay;
+  longint       launch_cycle;
 
   // Response and wake monitors
   int           rsp_ready_percent;
@@ -132,6 +138,8 @@ module saone_amo_tb;
   bit           wake_held;
   logic [WAKE_WIDTH-1:0] wake_last;
   longint       stall_edges;
+  int           traced_barrier;
+  int           traced_generations [$];
 
   // Reset bookkeeping
   int           core_low_edges;
@@ -250,6 +258,11 @@ module saone_amo_tb;
     lone_max = 0;
     watched_handle = '0;
     watched_accepted = 0;
+    watched_cycle = -1;
+    ready_seen = 0;
+    ready_fall_cycle = -1;
+    ready_delay = -1;
+    launch_cycle = -1;
     rsp_ready_percent = 100;
     rsp_stop = 0;
     rsp_held = 0;
@@ -259,6 +272,7 @@ module saone_amo_tb;
     wake_held = 0;
     wake_last = '0;
     stall_edges = 0;
+    traced_barrier = -1;
     core_low_edges = 0;
     release_edges = 0;
     awaiting_ready = 1;
@@ -403,7 +417,7 @@ module saone_amo_tb;
   // Check the APB ready in an APB reset
   always @(posedge pclk) begin
     if (!presetn) begin
-      if (checking && apb_low_edges >= RESET_SETTLE_EDGES && apb_pready)
+      if (checking && apb_low_edges >= APB_SETTLE_EDGES && apb_pready)
         fail("apb_pready high while presetn is low");
       apb_low_edges <= apb_low_edges + 1;
     end else begin
@@ -584,8 +598,10 @@ module saone_amo_tb;
       stretch_start = cycle;
     if (request.handle == stretch_last)
       stretch_end = cycle;
-    if (request.handle == watched_handle)
+    if (request.handle == watched_handle) begin
       watched_accepted = 1;
+      watched_cycle = cycle;
+    end
   endfunction
 
   // Offer queued requests, taking a request lost in a core reset out of the count
@@ -614,6 +630,13 @@ module saone_amo_tb;
       req_valid <= 1;
       req_data <= pack_request(offered);
     end
+  end
+
+  // Note the last edge at which req_ready fell
+  always @(posedge clk) begin : ready_monitor
+    if (ready_seen && !req_ready)
+      ready_fall_cycle = cycle;
+    ready_seen = req_ready;
   end
 
   // Responses and wakes
@@ -646,6 +669,8 @@ module saone_amo_tb;
     if (checking && rst_n) begin
       if (wake_held && (!wake_valid || wake_data != wake_last))
         fail("wake_valid or wake_data changed before the wake was taken");
+      if (wake_valid && wake_ready && int'(wake_data[39:32]) == traced_barrier)
+        traced_generations.push_back(int'(wake_data[47:40]));
       if (wake_valid && wake_ready)
         model.wake_taken(wake_data, cycle);
     end
@@ -1095,6 +1120,85 @@ module saone_amo_tb;
     endcase
   endfunction
 
+  // Send an error or a refused arrival on a word's index, then atomics on the word a given distance later
+  task automatic error_before_atomic(int bank, int distance);
+    logic [31:0] address;
+    address = bank_word(bank, 30 + distance);
+    for (int kind = 0; kind < 4; kind++) begin
+      void'(send(OP_SWAP, address, 64'd5, '0));
+      case (kind)
+        0:       void'(send(bad_opcode(), address, random_64(), random_64()));
+        1:       void'(send(OP_FETCH_ADD, address + 32'(WORDS), random_64(), '0));
+        2:       void'(send(OP_BARRIER_ARRIVE, address + 32'(BARRIERS), '0, '0));
+        default: void'(send(OP_BARRIER_ARRIVE, address, '0, '0));
+      endcase
+      for (int filler = 1; filler < distance; filler++)
+        void'(send(OP_FETCH_ADD, bank_word(bank, 200 + filler), 64'd1, '0));
+      void'(send(OP_FETCH_ADD, address, 64'd1, '0));
+      void'(send(OP_COMPARE_SWAP, address, 64'd6, random_64()));
+    end
+  endtask
+
+  // Write a setup of a barrier of target 1 and queue one arrival at it a given number of core edges later
+  task automatic setup_with_arrival(int barrier, int delay, output bit after);
+    int done;
+    traced_barrier = barrier;
+    traced_generations.delete();
+    done = model.setups_done;
+    fork
+      setup_barrier(barrier, 1);
+      begin
+        @(posedge pclk);
+        repeat (delay) @(posedge clk);
+        #(period_ns * 0.25);
+        arrive(barrier);
+      end
+    join
+    arrive(barrier);
+    wait_quiet();
+    traced_barrier = -1;
+
+    // Check that an accepted setup restarted the generation once, around the first arrival
+    if (traced_generations.size() != 2)
+      fail($sformatf("barrier %0d gave %0d wakes for two arrivals", barrier, traced_generations.size()));
+    after = traced_generations[0] == 0;
+    if (model.setups_done == done && traced_generations[1] != (traced_generations[0] + 1) % 256)
+      fail($sformatf("barrier %0d woke generations %0d and %0d around a refused setup", barrier, traced_generations[0], traced_generations[1]));
+    if (model.setups_done != done && traced_generations[1] != (after ? 1 : 0))
+      fail($sformatf("barrier %0d woke generations %0d and %0d around an accepted setup", barrier, traced_generations[0], traced_generations[1]));
+  endtask
+
+  // Move one arrival across the setup of its own barrier until it has fallen behind by four places
+  task automatic setup_around_arrival(int barrier);
+    bit after;
+    int behind;
+    setup_barrier(barrier, 1, EXPECT_ACCEPT);
+    repeat (5) arrive(barrier);
+    wait_quiet();
+    model.free_generation[barrier] = 1;
+    behind = 0;
+    for (int delay = 0; delay < 80 && behind < 4; delay++) begin
+      setup_with_arrival(barrier, delay, after);
+      if (after)
+        behind++;
+    end
+    $display("%s: barrier %0d arrival fell behind its setup for %0d delays", test, barrier, behind);
+    if (behind == 0)
+      fail($sformatf("no arrival at barrier %0d fell behind its setup", barrier));
+    setup_barrier(barrier, 0, EXPECT_ACCEPT);
+  endtask
+
+  // Send two requests to one word or barrier with a given number of idle cycles between them
+  task automatic pair_with_bubbles(logic [7:0] opcode, logic [31:0] address, logic [63:0] operand, int gap);
+    @(posedge clk);
+    #(period_ns * 0.25);
+    void'(send(opcode, address, operand, '0));
+    repeat (gap + 1) @(posedge clk);
+    #(period_ns * 0.25);
+    void'(send((opcode == OP_BARRIER_ARRIVE) ? OP_BARRIER_ARRIVE : OP_FETCH_ADD, address, 64'd1, '0));
+    wait_quiet();
+  endtask
+
   task automatic run_forward();
     logic [31:0] address;
     progress("atomic pairs on one word at distance 1 to 4");
@@ -1142,6 +1246,40 @@ module saone_amo_tb;
       end
     end
     wait_quiet();
+
+    progress("pairs on one word and one barrier with idle cycles between");
+    setup_barrier(0, 3, EXPECT_ACCEPT);
+    for (int gap = 0; gap < 4; gap++) begin
+      void'(send(OP_SWAP, 8, 64'd5, '0));
+      wait_quiet();
+      wait_cycles(4);
+      pair_with_bubbles(OP_FETCH_ADD, 8, 64'd1, gap);
+      pair_with_bubbles(OP_SWAP, 8, 64'd9, gap);
+      pair_with_bubbles(OP_BARRIER_ARRIVE, 0, '0, gap);
+      arrive(0);
+      wait_quiet();
+    end
+    setup_barrier(0, 0, EXPECT_ACCEPT);
+
+    progress("errors ahead of atomics on the same index at distance 1 to 4");
+    for (int bank = 0; bank < 4; bank++)
+      for (int distance = 1; distance <= 4; distance++)
+        error_before_atomic(bank, distance);
+    wait_quiet();
+
+    // Let each setup land at its own place in a stream of fetch-adds to the word of the same index
+    progress("setups in a stream of atomics on the same index");
+    for (int bank = 0; bank < 4; bank++) begin
+      repeat (500) void'(send(OP_FETCH_ADD, bank_word(bank, 37), 64'd1, '0));
+      for (int n = 0; n < 6; n++)
+        setup_barrier(148 + bank, n % 3, EXPECT_ACCEPT);
+      setup_barrier(148 + bank, 0, EXPECT_ACCEPT);
+      wait_quiet();
+    end
+
+    progress("arrivals right behind a setup of their own barrier");
+    for (int bank = 0; bank < 4; bank++)
+      setup_around_arrival(152 + bank);
 
     progress("completions back to back in one bank");
     repeat (12) arrive(10);
@@ -1257,7 +1395,229 @@ module saone_amo_tb;
 
   // Barriers
 
+  // Fill one bank to its reservation limit around refused setups
+  task automatic reservations_in_bank(int bank);
+    int first;
+    int second;
+    int third;
+    first = 32 + bank;
+    second = 36 + bank;
+    third = 40 + bank;
+
+    // Check that refused setups reserve nothing
+    setup_barrier(first, 66, EXPECT_ACCEPT);
+    setup_barrier(second, 66, EXPECT_REFUSE);
+    setup_barrier(second, 100, EXPECT_REFUSE);
+    setup_barrier(second, 64, EXPECT_ACCEPT);
+    setup_barrier(third, 2, EXPECT_REFUSE);
+    setup_barrier(third, 1, EXPECT_ACCEPT);
+
+    // Check that the next bank keeps its own total
+    setup_barrier(44 + (bank + 1) % 4, 66, EXPECT_ACCEPT);
+    setup_barrier(44 + (bank + 1) % 4, 0, EXPECT_ACCEPT);
+
+    // Fill all 128 entries, then complete both barriers
+    for (int n = 0; n < 65; n++) begin
+      arrive(first);
+      if (n < 63)
+        arrive(second);
+    end
+    arrive(third);
+    wait_quiet();
+    arrive(first);
+    arrive(second);
+    wait_quiet();
+
+    // Refuse setups on an active barrier, then set it up again after it completes
+    repeat (3) arrive(first);
+    wait_quiet();
+    setup_barrier(first, 10, EXPECT_REFUSE);
+    setup_barrier(first, 0, EXPECT_REFUSE);
+    setup_barrier(third, 2, EXPECT_REFUSE);
+    repeat (63) arrive(first);
+    wait_quiet();
+    setup_barrier(first, 66, EXPECT_ACCEPT);
+    setup_barrier(third, 2, EXPECT_REFUSE);
+
+    // Fill all 128 entries again, which a leaked entry would prevent
+    for (int n = 0; n < 65; n++) begin
+      arrive(first);
+      if (n < 63)
+        arrive(second);
+    end
+    wait_quiet();
+    arrive(first);
+    arrive(second);
+    wait_quiet();
+
+    // Move the reservation from one barrier to another
+    setup_barrier(first, 0, EXPECT_ACCEPT);
+    setup_barrier(third, 66, EXPECT_ACCEPT);
+    setup_barrier(first, 2, EXPECT_REFUSE);
+    setup_barrier(second, 0, EXPECT_ACCEPT);
+    setup_barrier(third, 0, EXPECT_ACCEPT);
+    setup_barrier(first, 129, EXPECT_ACCEPT);
+    setup_barrier(first, 0, EXPECT_ACCEPT);
+  endtask
+
+  // Complete a second barrier while a stalled walk holds the bank, with requests of every kind behind it
+  task automatic completion_behind_walk(int bank, int distance);
+    int          walked;
+    int          single;
+    logic [31:0] address;
+    walked = 48 + bank;
+    single = 52 + bank;
+    address = bank_word(bank, 60 + distance);
+    for (int n = model.count[walked]; n < 39; n++)
+      arrive(walked);
+    wait_quiet();
+
+    wake_stop = 1;
+    rsp_ready_percent = (distance >= 2) ? 60 : 100;
+    arrive(walked);
+    for (int filler = 0; filler < distance; filler++)
+      void'(send(OP_FETCH_ADD, address, 64'd3, '0));
+
+    // Complete the barrier being walked when distance is 4, else another one
+    if (distance == 4)
+      repeat (40) arrive(walked);
+    else
+      arrive(single);
+    void'(send(OP_FETCH_ADD, address, 64'd1, '0));
+    arrive(walked);
+    void'(send(OP_COMPARE_SWAP, address, shadow[address], random_64()));
+    void'(send(bad_opcode(), bank_word(bank, 3), random_64(), '0));
+    arrive(single);
+    void'(send(OP_SWAP, address, random_64(), '0));
+    repeat (12) void'(send(OP_FETCH_ADD, address, 64'd1, '0));
+
+    // Hold a setup of a third barrier behind the waiting completion on odd distances
+    fork
+      if (distance % 2 == 1)
+        setup_barrier(56 + bank, 20 + distance, EXPECT_ACCEPT);
+      begin
+        wait_cycles(150);
+        wake_ready_percent = 50;
+        wake_stop = 0;
+      end
+    join
+    repeat (3) arrive(56 + bank);
+    wait_quiet();
+    wake_ready_percent = 100;
+    rsp_ready_percent = 100;
+
+    // Check that the held setup reserved its entries exactly once
+    if (distance % 2 == 1) begin
+      setup_barrier(44 + bank, WAITERS + 1 - model.reserved[bank], EXPECT_ACCEPT);
+      setup_barrier(40 + bank, 2, EXPECT_REFUSE);
+      setup_barrier(44 + bank, 0, EXPECT_ACCEPT);
+      for (int n = model.count[56 + bank]; n > 0 && n < model.target[56 + bank]; n++)
+        arrive(56 + bank);
+      wait_quiet();
+      setup_barrier(56 + bank, 0, EXPECT_ACCEPT);
+    end
+  endtask
+
+  // Free the entry of a lone waiter stored after many others, then fill every entry of the bank
+  task automatic entry_after_many(int bank, int many);
+    int crowded;
+    int single;
+    int rest;
+    crowded = 72 + bank;
+    single = 76 + bank;
+    rest = 80 + bank;
+    setup_barrier(crowded, many + 1, EXPECT_ACCEPT);
+    setup_barrier(single, 2, EXPECT_ACCEPT);
+    setup_barrier(rest, 128 - many, EXPECT_ACCEPT);
+    repeat (many) arrive(crowded);
+    wait_quiet();
+    arrive(single);
+    wait_quiet();
+    arrive(single);
+    wait_quiet();
+
+    // Check that the walk gave its one entry back
+    arrive(single);
+    repeat (127 - many) arrive(rest);
+    wait_quiet();
+    arrive(crowded);
+    arrive(single);
+    arrive(rest);
+    wait_quiet();
+    setup_barrier(crowded, 0, EXPECT_ACCEPT);
+    setup_barrier(single, 0, EXPECT_ACCEPT);
+    setup_barrier(rest, 0, EXPECT_ACCEPT);
+  endtask
+
+  // Stall a bank behind completions of one waiter each, with fetch-adds around a completion that must wait
+  task automatic completions_of_one(int bank);
+    int          single;
+    int          third;
+    logic [31:0] address;
+    single = 64 + bank;
+    third = 68 + bank;
+    address = bank_word(bank, 2);
+    setup_barrier(single, 1, EXPECT_ACCEPT);
+    setup_barrier(third, 3, EXPECT_ACCEPT);
+    void'(send(OP_SWAP, address, 64'd5, '0));
+    wait_quiet();
+
+    // Replay back-to-back completions many times, which must not cost response credits
+    repeat (40) begin
+      arrive(single);
+      arrive(single);
+      void'(send(OP_FETCH_ADD, address, 64'd1, '0));
+      void'(send(OP_FETCH_ADD, address, 64'd1, '0));
+    end
+    wait_quiet();
+
+    // Raise wake_ready at each of the 12 cycles after the last fetch-add is taken
+    for (int delay = 0; delay < 12; delay++) begin
+      repeat (2) arrive(third);
+      wait_quiet();
+      wake_stop = 1;
+      repeat (12) arrive(single);
+      void'(send(OP_FETCH_ADD, address, 64'd1, '0));
+      arrive(third);
+      watched_accepted = 0;
+      watched_handle = send(OP_FETCH_ADD, address, 64'd1, '0);
+      wait (watched_accepted);
+      wait_cycles(delay);
+      wake_stop = 0;
+      wait_quiet();
+    end
+    setup_barrier(single, 0, EXPECT_ACCEPT);
+    setup_barrier(third, 0, EXPECT_ACCEPT);
+  endtask
+
   task automatic run_barriers();
+    progress("reservation limits in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      reservations_in_bank(bank);
+
+    progress("completion held behind a stalled walk in every bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      setup_barrier(48 + bank, 40, EXPECT_ACCEPT);
+      setup_barrier(52 + bank, 1, EXPECT_ACCEPT);
+      for (int distance = 0; distance < 5; distance++)
+        completion_behind_walk(bank, distance);
+      for (int n = model.count[48 + bank]; n > 0 && n < 40; n++)
+        arrive(48 + bank);
+      wait_quiet();
+      setup_barrier(48 + bank, 0, EXPECT_ACCEPT);
+      setup_barrier(52 + bank, 0, EXPECT_ACCEPT);
+    end
+
+    // Put the lone waiter in entry 68, where bit 6 of the index is set, whether entries are taken from the bottom or the top
+    progress("entries given back by a short walk in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      for (int many = 59; many <= 68; many += 9)
+        entry_after_many(bank, many);
+
+    progress("completion held behind walks of one waiter in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      completions_of_one(bank);
+
     progress("reservation limit in one bank");
     setup_barrier(1, 66, EXPECT_ACCEPT);
     setup_barrier(5, 66, EXPECT_REFUSE);
@@ -1430,6 +1790,35 @@ module saone_amo_tb;
         send_random_atomic(random_word());
     end
     wait_cycles(600);
+    wake_stop = 0;
+    wait_quiet();
+
+    progress("both ready signals held low while two barriers complete together");
+    setup_barrier(1, 40, EXPECT_ACCEPT);
+    setup_barrier(11, 40, EXPECT_ACCEPT);
+    setup_barrier(8, 20, EXPECT_ACCEPT);
+    repeat (39) begin
+      arrive(1);
+      arrive(11);
+    end
+    repeat (19) arrive(8);
+    wait_quiet();
+    repeat (100) send_random_atomic(random_word());
+    watched_accepted = 0;
+    watched_handle = send(OP_BARRIER_ARRIVE, 1, '0, '0);
+    arrive(11);
+    arrive(8);
+    repeat (300) send_random_atomic(random_word());
+    wait (watched_accepted);
+    rsp_stop = 1;
+    wake_stop = 1;
+    taken = accepted;
+    wait_cycles(300);
+    taken = accepted - taken;
+    if (req_ready)
+      fail("req_ready still high after rsp_ready and wake_ready were held low for 300 cycles");
+    $display("%s: %0d requests taken while both ready signals were low", test, taken);
+    rsp_stop = 0;
     wake_stop = 0;
     wait_quiet();
 
@@ -1631,7 +2020,36 @@ module saone_amo_tb;
     wait_quiet();
   endtask
 
+  // Pulse rst_n while stalled walks hold wakes in every bank
+  task automatic core_reset_with_wakes();
+    for (int bank = 0; bank < 4; bank++) begin
+      setup_barrier(100 + bank, 30, EXPECT_ACCEPT);
+      repeat (29) arrive(100 + bank);
+    end
+    wait_quiet();
+    wake_stop = 1;
+    for (int bank = 0; bank < 4; bank++)
+      arrive(100 + bank);
+    wait_answered();
+    wait_cycles(100);
+    #(clock_offset());
+    pulse_reset(1, 0);
+    wake_stop = 0;
+    wait_engine_ready();
+
+    // Check that no wake from before the reset comes out
+    wait_cycles(300);
+    if (!model.quiet())
+      fail($sformatf("traffic after a core reset with wakes waiting: %s", model.open_text()));
+    for (int bank = 0; bank < 4; bank++)
+      arrive(100 + bank);
+    wait_quiet();
+  endtask
+
   task automatic run_resets();
+    progress("rst_n while stalled walks hold wakes in every bank");
+    core_reset_with_wakes();
+
     progress("rst_n alone in mid traffic");
     for (int n = 0; n < 3; n++) begin
       load_state();
@@ -1839,6 +2257,135 @@ module saone_amo_tb;
 
   // BIST
 
+  // Start a BIST run and queue a request a given number of core edges after the write is driven
+  task automatic bist_start_with(request_t request, bit offer, int delay);
+    watched_handle = request.handle;
+    watched_accepted = 0;
+    watched_cycle = -1;
+    fork
+      bist_start();
+      begin
+        @(posedge pclk);
+        launch_cycle = cycle;
+        if (offer) begin
+          repeat (delay) @(posedge clk);
+          #(period_ns * 0.25);
+          request_queue.push_back(request);
+        end
+      end
+    join
+  endtask
+
+  // Time one request against the fall of req_ready for a BIST start
+  task automatic bist_after_request(int bank, int lead);
+    logic [31:0] address;
+    request_t    request;
+    longint      distance;
+    address = bank_word(bank, 100 + lead);
+    void'(send(OP_SWAP, address, random_64() | 64'd1, '0));
+    wait_quiet();
+    wait_cycles(20);
+
+    request = new_request(OP_FETCH_ADD, address, random_64(), '0);
+    follow(request);
+    bist_start_with(request, 1, int'(ready_delay) - lead);
+    bist_wait_done();
+    bist_check_result('0);
+    wait_quiet();
+    distance = watched_accepted ? ready_fall_cycle - watched_cycle : -1;
+    $display("%s: bank %0d lead %0d, request taken %0d cycles before req_ready fell", test, bank, lead, distance);
+
+    // Read the word back, which the run must have cleared
+    void'(send(OP_FETCH_ADD, address, '0, '0));
+    wait_quiet();
+  endtask
+
+  // Start a run just after an arrival that completes a barrier with many waiters
+  task automatic bist_after_completion(int bank, int lead);
+    int     barrier;
+    longint distance;
+    barrier = 60 + bank;
+    setup_barrier(barrier, 61, EXPECT_ACCEPT);
+    repeat (60) arrive(barrier);
+    wait_quiet();
+    wait_cycles(20);
+
+    wake_ready_percent = (lead % 2 == 0) ? 100 : 50;
+    bist_start_with(new_request(OP_BARRIER_ARRIVE, 32'(barrier), '0, '0), 1, int'(ready_delay) - lead);
+    bist_wait_done();
+    if (model.expected[barrier].size() != 0 || model.seen[barrier].size() != 0)
+      fail($sformatf("BIST finished before every wake of barrier %0d was sent", barrier));
+    bist_check_result('0);
+    distance = watched_accepted ? ready_fall_cycle - watched_cycle : -1;
+    $display("%s: bank %0d lead %0d, completion taken %0d cycles before req_ready fell, last wake %0d cycles after",
+             test, bank, lead, distance, model.last_wake_cycle[barrier] - ready_fall_cycle);
+    if (distance < 1 || distance > 8)
+      fail($sformatf("completing arrival at barrier %0d taken %0d cycles before req_ready fell, expected 1 to 8", barrier, distance));
+    if (model.last_wake_cycle[barrier] <= ready_fall_cycle)
+      fail($sformatf("walk of barrier %0d ended before req_ready fell, so the run did not start during it", barrier));
+    wake_ready_percent = 100;
+    wait_quiet();
+  endtask
+
+  // Run one request per cycle into a bank whose completion waits behind a stalled walk
+  task automatic stalled_bank_traffic(int bank);
+    int     walked;
+    int     single;
+    longint stalls;
+    walked = 20 + bank;
+    single = 24 + bank;
+    setup_barrier(walked, 40, EXPECT_ACCEPT);
+    setup_barrier(single, 1, EXPECT_ACCEPT);
+    repeat (39) arrive(walked);
+    wait_quiet();
+
+    wake_stop = 1;
+    stalls = stall_edges;
+    arrive(walked);
+    arrive(single);
+    repeat (200) void'(send(OP_FETCH_ADD, bank_word(bank, $urandom_range(511)), random_operand(), '0));
+    wait_cycles(300);
+    if (req_ready || stall_edges == stalls)
+      fail($sformatf("req_ready still high while bank %0d waited behind a stalled walk", bank));
+    wake_stop = 0;
+    wait_quiet();
+    setup_barrier(walked, 0, EXPECT_ACCEPT);
+    setup_barrier(single, 0, EXPECT_ACCEPT);
+  endtask
+
+  // Request a run while a stalled walk and a waiting completion hold bank 0, and a waiter is stored
+  task automatic bist_during_stalled_walk();
+    logic [31:0] status;
+    setup_barrier(4, 1, EXPECT_ACCEPT);
+    setup_barrier(0, 3, EXPECT_ACCEPT);
+    setup_barrier(8, 3, EXPECT_ACCEPT);
+    arrive(8);
+    wait_quiet();
+
+    wake_stop = 1;
+    repeat (12) arrive(4);
+    repeat (3) arrive(0);
+    wait_cycles(50);
+    bist_start();
+
+    // Check that done stays low while wakes are owed
+    repeat (6) begin
+      wait_cycles(100);
+      apb_raw(0, REG_BIST_STATUS, '0, 1);
+      status = apb_read_data;
+      if (apb_error || status != 32'h2)
+        fail($sformatf("BIST_STATUS reads %h %s while wakes are held back, expected running", status, response_name(apb_error)));
+    end
+    wake_stop = 0;
+    bist_wait_done();
+    if (model.expected[0].size() != 0 || model.expected[4].size() != 0)
+      fail("BIST finished before every wake of barriers 0 and 4 was sent");
+    bist_check_result('0);
+    arrive(0);
+    arrive(8);
+    wait_quiet();
+  endtask
+
   task automatic run_bist();
     progress("registers before any run");
     expect_read(REG_BIST_STATUS, '0, 0);
@@ -1849,15 +2396,18 @@ module saone_amo_tb;
     for (int address = 0; address < WORDS; address++)
       void'(send(OP_SWAP, 32'(address), random_64() | 64'd1, '0));
     for (int bank = 0; bank < 4; bank++) begin
-      setup_barrier(bank + 4, 10, EXPECT_ACCEPT);
-      repeat (5) arrive(bank + 4);
+      setup_barrier(bank + 4, 129, EXPECT_ACCEPT);
+      repeat (10) arrive(bank + 4);
     end
     wait_quiet();
 
+    // Measure the delay from the start write to the fall of req_ready, which later phases aim at
     progress("quiet BIST run");
-    bist_start();
+    bist_start_with(new_request(OP_FETCH_ADD, '0, '0, '0), 0, 0);
+    ready_delay = ready_fall_cycle - launch_cycle;
     bist_wait_done();
     $display("FIGURE bist_cycles %0d", bist_took);
+    $display("%s: req_ready fell %0d cycles after the start write was driven", test, ready_delay);
     bist_check_result('0);
 
     progress("memories read as zero after the run");
@@ -1866,11 +2416,28 @@ module saone_amo_tb;
     for (int barrier = 0; barrier < BARRIERS; barrier++)
       arrive(barrier);
     wait_quiet();
-    for (int bank = 0; bank < 4; bank++) begin
-      setup_barrier(bank + 4, 2, EXPECT_ACCEPT);
-      repeat (2) arrive(bank + 4);
-    end
+
+    progress("full reservations after the run, same barrier and another");
+    for (int bank = 0; bank < 4; bank++)
+      setup_barrier(bank + 4, 129, EXPECT_ACCEPT);
+    for (int n = 0; n < 129; n++)
+      for (int bank = 0; bank < 4; bank++)
+        arrive(bank + 4);
     wait_quiet();
+    for (int bank = 0; bank < 4; bank++) begin
+      setup_barrier(bank + 4, 0, EXPECT_ACCEPT);
+      setup_barrier(bank + 8, 129, EXPECT_ACCEPT);
+    end
+    for (int n = 0; n < 129; n++)
+      for (int bank = 0; bank < 4; bank++)
+        arrive(bank + 8);
+    wait_quiet();
+    for (int bank = 0; bank < 4; bank++)
+      setup_barrier(bank + 8, 0, EXPECT_ACCEPT);
+
+    progress("one request per cycle into a bank stalled behind a walk");
+    for (int bank = 0; bank < 4; bank++)
+      stalled_bank_traffic(bank);
 
     progress("start during a run is refused, start bit clear has no effect");
     bist_start();
@@ -1901,22 +2468,17 @@ module saone_amo_tb;
     wait_quiet();
 
     progress("run started right after a completion with many waiters");
-    setup_barrier(3, 61, EXPECT_ACCEPT);
-    repeat (60) arrive(3);
-    wait_quiet();
-    wake_ready_percent = 50;
-    repeat (100) send_random_atomic(random_word());
-    watched_accepted = 0;
-    watched_handle = send(OP_BARRIER_ARRIVE, 3, '0, '0);
-    repeat (400) send_random_atomic(random_word());
-    wait (watched_accepted);
-    bist_start();
-    bist_wait_done();
-    if (model.expected[3].size() != 0 || model.seen[3].size() != 0)
-      fail("BIST finished before every wake of barrier 3 was sent");
-    bist_check_result('0);
-    wake_ready_percent = 100;
-    wait_quiet();
+    for (int bank = 0; bank < 4; bank++)
+      for (int lead = 2; lead < 6; lead++)
+        bist_after_completion(bank, lead);
+
+    progress("run requested during a stalled walk");
+    bist_during_stalled_walk();
+
+    progress("run started just after a lone request, in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      for (int lead = 2; lead < 6; lead++)
+        bist_after_request(bank, lead);
 
     progress("setups during a run are held and performed after it");
     bist_start();

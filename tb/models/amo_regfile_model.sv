@@ -17,6 +17,11 @@ module amo_regfile_model #(
 
   logic [63:0] rows [ROWS];
   logic        faulty;
+  logic        coupled;
+  logic        stuck_value;
+  logic [63:0] fault_mask;
+  int          fault_row;
+  int          aggressor_row;
 
   // Find the last place of a word in this instance's path
   function automatic int last_index(string path, string word);
@@ -43,6 +48,9 @@ module amo_regfile_model #(
   initial begin
     int    fault_bank;
     int    fault_memory;
+    int    fault_value;
+    int    fault_bit;
+    int    aggressor;
     int    bank;
     int    memory;
     int    word_place;
@@ -52,6 +60,9 @@ module amo_regfile_model #(
 
     path = $sformatf("%m");
     faulty = 0;
+    coupled = 0;
+    stuck_value = 1'b1;
+    aggressor_row = -1;
     bank = digit_at(path, last_index(path, "u_bank") + 6);
     word_place = last_index(path, "u_word");
     waiter_place = last_index(path, "u_waiter");
@@ -65,14 +76,34 @@ module amo_regfile_model #(
       memory = 5;
     if ($value$plusargs("fault_bank=%d", fault_bank) && $value$plusargs("fault_memory=%d", fault_memory))
       faulty = (bank == fault_bank) && (memory == fault_memory);
-    if (faulty)
-      $display("memory model: stuck-at-1 fault on row 1 bit 0 of %s", path);
+    if ($value$plusargs("fault_value=%d", fault_value))
+      stuck_value = (fault_value != 0);
+    if (!$value$plusargs("fault_bit=%d", fault_bit) || fault_bit < 0 || fault_bit > 63)
+      fault_bit = 0;
+    fault_mask = 64'd1 << fault_bit;
+    if (!$value$plusargs("fault_row=%d", fault_row) || fault_row < 0 || fault_row >= ROWS)
+      fault_row = 1;
+    if ($value$plusargs("fault_aggressor=%d", aggressor) && aggressor >= 0 && aggressor < ROWS && aggressor != fault_row) begin
+      coupled = 1;
+      aggressor_row = aggressor;
+    end
+    if (faulty && coupled)
+      $display("memory model: coupling fault from row %0d to row %0d bit %0d of %s", aggressor_row, fault_row, fault_bit, path);
+    else if (faulty)
+      $display("memory model: stuck-at-%0d fault on row %0d bit %0d of %s", stuck_value, fault_row, fault_bit, path);
   end
 
   // Write with bit mask
   always @(posedge wclk) begin
-    if (wen_in)
-      rows[waddr_in] <= (rows[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    logic [63:0] written;
+    if (wen_in) begin
+      written = (rows[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      rows[waddr_in] <= written;
+
+      // Set the victim bit when the aggressor bit rises from a known 0
+      if (faulty && coupled && int'(waddr_in) == aggressor_row && (rows[waddr_in] & fault_mask) === 64'd0 && (written & fault_mask) != 0)
+        rows[fault_row] <= rows[fault_row] | fault_mask;
+    end
   end
 
   // Read the old contents, unknown on a same-row write
@@ -80,8 +111,8 @@ module amo_regfile_model #(
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in)
         rdata_out <= 'x;
-      else if (faulty && raddr_in == 1)
-        rdata_out <= rows[raddr_in] | 64'd1;
+      else if (faulty && !coupled && int'(raddr_in) == fault_row)
+        rdata_out <= stuck_value ? (rows[raddr_in] | fault_mask) : (rows[raddr_in] & ~fault_mask);
       else
         rdata_out <= rows[raddr_in];
     end
