@@ -1,12 +1,12 @@
 Saone-AMO protocol models
 =========================
 
-The barrier protocol and the bank pipeline are checked with two Murphi models
-before their RTL is written. Both describe one bank at the smallest size at
-which requests collide. The message model follows requests, responses, wakes
-and credits between the spine and a bank. The pipeline model follows the bank
-pipeline cycle by cycle, with the forward selects, the barrier table and the
-walk stall. Both are checked exhaustively with rumur.
+The barrier protocol and the bank pipeline are checked with two Murphi models.
+Both describe one bank at the smallest size at which requests collide. The
+message model follows requests, responses, wakes and credits between the spine
+and a bank. The pipeline model follows the bank RTL cycle by cycle, with the
+queue and its replay, the forward selects, the barrier table, the free map and
+the walk. Both are checked exhaustively with rumur.
 
 Running the models
 ------------------
@@ -31,16 +31,16 @@ passes.
    * - ``amo_messages``
      - 7,902,861
      - 27,275,224
-     - 136 s
+     - 122 s
      - no error
    * - ``amo_pipeline``
-     - 1,517,568
-     - 12,140,544
-     - 30 s
+     - 1,272,485
+     - 8,518,312
+     - 207 s
      - no error
 
-The times include the liveness proof of the message model and were measured
-with 3 threads.
+The times include the liveness proofs and were measured with 3 threads on a
+shared machine. Without its liveness property the pipeline model takes 54 s.
 
 .. list-table:: Counterexamples with a fix removed
    :header-rows: 1
@@ -50,7 +50,13 @@ with 3 threads.
      - error reported
    * - ``WRITE_BACK_FORWARD``
      - ``amo_pipeline``
-     - operand from a same-row read and write was used
+     - atomic used an unknown or stale operand
+   * - ``CANCEL_YOUNGER``
+     - ``amo_pipeline``
+     - operation answered out of order or twice
+   * - ``REFUND_CREDITS``
+     - ``amo_pipeline``
+     - response credits conserved
    * - ``RESERVE_ENTRIES``
      - ``amo_messages``
      - reservations never over-commit
@@ -60,7 +66,6 @@ with 3 threads.
    * - ``BIST_WAITS_FOR_IDLE``
      - ``amo_messages``
      - BIST started during a walk
-
 
 Message model
 -------------
@@ -101,7 +106,9 @@ but not its pipeline timing.
 
 An arrival is labelled with its count, which stands for its handle. A
 completion of target ``t`` must then produce wakes ``t``, ``t - 1`` down to 1,
-all with the generation before the increment.
+all with the generation before the increment. Waiter entries have the RTL
+format, a handle and a skip pointer to the entry two further down the list,
+and the walk counts the entries it still has to read.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -131,22 +138,87 @@ The model leaves out the data of atomics (the pipeline model checks it), the
 error codes other than one bad request, resets, and the APB and its clock
 crossing. A credit reaches its counter in the step that frees it, so the model
 has no credit in flight. The bank pipeline is a single step, so the model does
-not show how many operations are in flight between issue and response.
+not show how many operations are in flight between issue and response. A
+completion that meets a walk waits at the queue head and keeps its request
+credit. The bank returns that credit at first issue and holds the operation in
+one of the four replay entries instead, which the pipeline model checks. With
+targets up to 3, a list holds at most two waiters, so this model never follows
+a skip pointer.
 
 Pipeline model
 --------------
 
-``models/amo_pipeline.m`` holds the read, operand, ALU, result and write-back
-registers, two words and one barrier row, the waiter list of two entries, the
-free map, the reservation total and the walk. Every rule is one clock cycle in
-which the queue head offers an operation or a bubble, and a wake credit is or
-is not available. The memories return an unknown value for a read and write of
-one row in the same cycle, and using such a value is an error. A sequential
-reference performs each operation when it leaves the ALU and checks its
-response and the value it writes.
+``models/amo_pipeline.m`` holds the issue, read, operand, result and
+write-back registers, the response credit counter, the queue entries that an
+operation keeps until it passes cycle 7, with their held and replay counters,
+and ``replay_wait``. It also holds two words and one barrier table row, a
+waiter list of three entries, the free map with ``free_entry``, the reservation
+total and the walk registers of ``amo_barrier``. Every rule is one clock cycle.
+In it the queue head offers a replayed entry when one is due, and otherwise a
+fresh operation or nothing (an empty queue), and a wake credit is or is not
+available. The memories return an unknown value for a read and write of one
+row in the same cycle, and so do entries that the walk has freed. Using such a
+value is an error.
 
-The forward selects are computed when the operation issues, by comparing its
-word or table row with the three stages ahead, and are then carried with it.
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - model
+     - design
+   * - words
+     - 2
+     - 512 per bank
+   * - barrier table rows
+     - 1
+     - 64 per bank
+   * - waiter entries and reservation limit
+     - 3
+     - 128
+   * - targets
+     - 0 to 4
+     - 0 to 255
+   * - generations
+     - modulo 2
+     - modulo 256
+   * - word values
+     - 0 to 3
+     - 64 bits
+   * - response credits
+     - 8
+     - ``RSP_BUFFER_DEPTH``
+   * - replay entries
+     - 4
+     - 4
+
+A sequential reference performs each operation when it passes cycle 7 and
+checks its response and the value it writes. The checker gives every
+operation, when it first leaves the queue, the number of older operations not
+yet answered, and the one passing cycle 7 must have none. This catches an
+operation that is answered twice, lost or answered out of order. The response
+credits in the counter, in the pipeline and on their way back must add up to
+``RSP_BUFFER_DEPTH``, and the spine returns each credit in the cycle after the
+response.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - data
+     - each response and each written value equals that of the sequential reference
+   * - order and one response per operation
+     - the count of older unanswered operations is zero at cycle 7
+   * - queue
+     - the held entries equal the unanswered operations, the retire pointer is on the operation that passes, and no more than four are held
+   * - one wake per stored waiter
+     - each wake is compared with the oldest completion still owed wakes, in order and with its generation
+   * - no waiter entry leaked
+     - free entries, stored waiters and entries the walk still holds add up to the list size
+   * - response credits
+     - counter, pipeline and returning credits add up to the buffer depth
+   * - no deadlock
+     - liveness: from every state the bank can drain its queue, end the walk and send every wake
 
 .. list-table:: Forward sources
    :header-rows: 1
@@ -154,73 +226,103 @@ word or table row with the three stages ahead, and are then carried with it.
    * - stage ahead at issue
      - source
      - destination
-   * - read (one ahead)
-     - result register
-     - ALU input
-   * - operand (two ahead)
-     - result register
+   * - issue (one ahead)
+     - result register (``feedback_select``)
+     - unit input
+   * - read (two ahead)
+     - result register (``result_select``)
      - operand register
-   * - ALU (three ahead)
-     - write-back register
+   * - operand (three ahead)
+     - write-back register (``writeback_select``)
      - operand register
 
-The nearest match wins. The barrier table row uses the same selects as a word.
-Data are 2 bits wide and added modulo 4.
+The matches are registered with the issued operation and turned into one-hot
+selects, as in ``amo_hazard``, and more than one select at a time is an error.
+The barrier table row uses the same selects as a word. Data are 2 bits wide and
+added modulo 4. The result and write-back registers of an operation that did
+not pass cycle 7 hold unknown values, so an operation that forwards from a
+cancelled one fails.
 
 The model issues fetch-add and arrivals only. Swap, compare-swap and setup use
 the same forward paths, but with them the state space grows past the
 five-minute limit, so they are behind the constant ``ALL_OPERATIONS``, which
 is false. The barrier row is set up before reset ends, once for each target
-from 0 to 3. The pipeline model does not check setup refusal, which is left
-to the message model. The response and wake ports are taken to be always
-ready apart from the wake credit.
+from 0 to 4. Target 4 with three waiter entries gives lists of three waiters,
+so the walk follows a skip pointer, and arrivals during a walk can find no
+free entry.
+
+The following are left out of the pipeline model:
+
+- a second barrier row, so a completion that meets a walk always meets the
+  walk of its own barrier, which the stall does not tell apart
+- setup refusal by row, which is left to the message model
+- the fresh part of the queue, the bank input register and the request
+  credits, because a fresh head is chosen afresh in every cycle and the RTL
+  keeps at most ``QUEUE_DEPTH`` fresh entries
+- the wake credit counter, whose place is taken by a free choice in every cycle
+- the response and wake ports, the four word memories (one memory of two rows
+  stands for them), BIST, the clear pass and reset
 
 Findings
 --------
 
-The models found the following, and the RTL must follow each point.
+The models found the following, and the RTL follows each point. Where the
+model was written after the RTL, it was made to match the RTL, and no
+disagreement was found.
 
 Forward distances count cycles, not operations
    A bubble at the queue head (empty queue or no response credit) moves the
    later operation one source further back. With a fetch-add, two idle cycles
    and a second fetch-add on one word, the second reads in the cycle the first
-   writes, so it needs the write-back register. The hazard compare must
-   therefore use the valid bits of the stages ahead, never a count of
-   operations. Without the write-back register forward the model fails on
-   exactly this case (R4).
+   writes, so it needs the write-back register. The hazard compare therefore
+   uses the valid bits of the stages ahead, never a count of operations.
+   Without the write-back register forward the model fails on exactly this
+   case (R4).
 
-A completion is known only in the ALU stage
+A completion is known only in cycle 7
    Whether an arrival completes depends on the forwarded count, so up to three
-   younger operations are already in the pipeline when the completion is seen,
-   and any of them can complete another barrier. Holding the queue head alone
-   is not enough. The model freezes every pipeline register of the bank,
-   including the result and write-back registers and the registered selects,
-   while the ALU stage holds a completing arrival and a walk is in progress.
-   The walk keeps running. Because nothing moves, every forward distance is
-   unchanged when the freeze ends, and the model shows the data correct at
-   every distance with and without bubbles. The freeze is decided from the
-   count compare in the ALU stage, so it is a timing path into every pipeline
-   enable.
+   younger operations have already left the queue when the completion is
+   seen, and any of them can complete a barrier. The bank cancels the
+   completion (``stall``) together with the operations in cycles 5 and 6 and
+   the one leaving the queue head in that cycle. None of them writes a memory,
+   allocates an entry, starts a walk or answers, and their response credits
+   are refunded. The queue rewinds its issue pointer to the retire pointer, and
+   issue waits in ``replay_wait`` until the cycle after the walk ends. The
+   older operation in the result register writes at the edge of the cancel,
+   well before the first replayed read, and the pipeline is empty when replay
+   starts, so no replayed operation forwards from a cancelled one. The model
+   shows the data correct at every distance, with and without bubbles, around
+   each cancel.
 
-The result register is frozen while it is valid
-   During a freeze the operation in the result register stays there. Its
-   memory write may repeat, because it writes the same value, but its
-   response, its waiter entry allocation and its credit return must happen
-   once. The read enable is held low so that the macro keeps its read data, as
-   the memory models do. If a macro does not hold its data, the read of the
-   operation in the operand stage must be repeated in the last cycle of the
-   freeze.
+Every younger operation must be cancelled
+   With only the completion cancelled (``CANCEL_YOUNGER`` false), the model
+   sends two target-1 arrivals and a fetch-add back to back. The second arrival
+   meets the walk of the first, and the fetch-add passes cycle 7 ahead of it
+   and is answered out of order. It would also be performed twice after the
+   rewind.
+
+Cancelled operations return their credits
+   Without the refund (``REFUND_CREDITS`` false), two back-to-back target-1
+   arrivals lose one response credit at the first cancel, and up to three at
+   each later one. The bank then stops issuing once the credits run out.
+
+Four replay entries
+   An operation keeps its queue entry until it passes cycle 7, and a cancel
+   can catch the three operations in cycles 5 to 7 and the one leaving the
+   head. The model never holds more than four, so ``QUEUE_DEPTH + 4`` entries
+   are enough.
 
 The walk starts in the cycle after the completion
    The arrival directly ahead of a completion writes its waiter entry in the
-   cycle the completion is in the ALU stage. The walk sends the completing
-   wake first and reads no entry before the next cycle, so it never reads an
-   entry in the cycle it is written.
+   cycle the completion is in cycle 7. The walk sends the completing wake
+   first and reads no entry before the next cycle, so it never reads an entry
+   in the cycle it is written.
 
 Free entries
    The walk frees an entry when it reads it, and an arrival can take that
-   entry in the next cycle. Arrivals take entries in the ALU stage from the
-   registered free map.
+   entry in the next cycle through ``free_entry``. The skip pointers of a
+   list only point to older entries of the same list, which the walk reads
+   later, so a freed entry is never read again.
 
 Setup answers use a response credit
    A setup spends a response credit at issue like every operation. Its answer
@@ -259,7 +361,7 @@ Each counterexample and each rule above is written as a bench case in
    * - ``forward_bubbles.txt``
      - two operations on one word or barrier with 0 to 3 idle cycles between them
    * - ``walk_stall.txt``
-     - a completion during a walk, with fetch-adds on one word around it
+     - a completion cancelled behind a walk with fetch-adds behind it, repeated to catch lost credits, and a walk held by the wake port
    * - ``setup_reservation.txt``
      - the reservation limit of 128 entries (R7)
    * - ``setup_active.txt``

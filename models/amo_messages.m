@@ -41,10 +41,10 @@ type
     second: pointer_t;
   end;
 
+  -- A waiter points two entries further down its list
   waiter_t: record
     handle: target_t;
-    next1: pointer_t;
-    next2: pointer_t;
+    skip: pointer_t;
   end;
 
   walk_t: record
@@ -53,6 +53,7 @@ type
     generation: generation_t;
     completing: boolean;
     handle: target_t;
+    remaining: 0..WAITERS;
     current: pointer_t;
     next: pointer_t;
   end;
@@ -115,18 +116,11 @@ begin
 end;
 
 function walk_held(): 0..WAITERS;
-var count: 0..WAITERS;
-var pointer: pointer_t;
 begin
-  count := 0;
   if walk.busy then
-    pointer := walk.current;
-    while pointer != WAITERS do
-      count := count + 1;
-      pointer := waiter[pointer].next1;
-    end;
+    return walk.remaining;
   endif;
-  return count;
+  return 0;
 end;
 
 function stored_total(): 0..BARRIERS * MAX_TARGET;
@@ -188,6 +182,7 @@ begin
   undefine walk.barrier;
   undefine walk.generation;
   undefine walk.handle;
+  undefine walk.remaining;
   undefine walk.current;
   undefine walk.next;
 end;
@@ -241,6 +236,7 @@ begin
     walk.generation := row.generation;
     walk.completing := true;
     walk.handle := count;
+    walk.remaining := row.count;
     walk.current := row.first;
     walk.next := row.second;
     table[barrier].count := 0;
@@ -265,8 +261,7 @@ begin
   endif;
   free[entry] := false;
   waiter[entry].handle := count;
-  waiter[entry].next1 := row.first;
-  waiter[entry].next2 := row.second;
+  waiter[entry].skip := row.second;
   table[barrier].second := row.first;
   table[barrier].first := entry;
   table[barrier].count := count;
@@ -451,24 +446,24 @@ begin
     walk.completing := false;
     undefine walk.handle;
   else
-    assert walk.current != WAITERS "walk ran past its list";
+    assert walk.remaining != 0 & walk.current != WAITERS "walk ran past its list";
     entry := walk.current;
     assert !free[entry] "walk read a free entry";
-    assert waiter[entry].next1 = walk.next "list pointers disagree";
     wake_buffer[wake_count].handle := waiter[entry].handle;
     walk.current := walk.next;
-    if walk.next != WAITERS then
-      walk.next := waiter[entry].next2;
-    endif;
+    walk.next := waiter[entry].skip;
+    walk.remaining := walk.remaining - 1;
     free[entry] := true;
     undefine waiter[entry];
   endif;
   wake_count := wake_count + 1;
 
-  if !walk.completing & walk.current = WAITERS then
+  if !walk.completing & walk.remaining = 0 then
+    assert walk.current = WAITERS "walk stopped before the end of its list";
     walk.busy := false;
     undefine walk.barrier;
     undefine walk.generation;
+    undefine walk.remaining;
     undefine walk.current;
     undefine walk.next;
   endif;

@@ -2,7 +2,7 @@
 
 MODEL_BUILD := build/models
 MODEL_NAMES := amo_messages amo_pipeline
-MODEL_FAULTS := amo_pipeline:WRITE_BACK_FORWARD amo_messages:RESERVE_ENTRIES amo_messages:REFUSE_ACTIVE_SETUP amo_messages:BIST_WAITS_FOR_IDLE
+MODEL_FAULTS := amo_pipeline:WRITE_BACK_FORWARD amo_pipeline:CANCEL_YOUNGER amo_pipeline:REFUND_CREDITS amo_messages:RESERVE_ENTRIES amo_messages:REFUSE_ACTIVE_SETUP amo_messages:BIST_WAITS_FOR_IDLE
 RUMUR_FLAGS := --threads 3 --deadlock-detection stuck --colour off --quiet
 MODEL_CFLAGS := -O2 -mcx16
 
