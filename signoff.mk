@@ -1,0 +1,41 @@
+# Sign-off and hand-off
+
+HANDOFF = build/handoff
+
+.PHONY: signoff signoff-bank signoff-top signoff-scripts handoff
+
+# Rebuild both levels to GDS, run the sign-off command on each, then the project's own scripts
+signoff: signoff-bank signoff-top signoff-scripts
+	@echo "signoff: both levels and the project's scripts have run; see build/signoff/*/report.json"
+
+signoff-bank: bank
+	signoff run signoff/amo_bank.toml --out build/signoff/amo_bank -j $(THREADS)
+
+signoff-top: signoff-bank top
+	signoff run signoff/saone_amo.toml --out build/signoff/saone_amo -j $(THREADS)
+
+signoff-scripts: signoff-top
+	tests/xcheck/run.sh
+	$(MAKE) --no-print-directory scan-shift-bank
+	$(MAKE) --no-print-directory bist-netlist flat-timing
+
+# Collect the hand-off views of both levels
+handoff: bank top
+	@mkdir -p $(HANDOFF)
+	cp $(BANK_BUILD)/6_final.gds $(HANDOFF)/amo_bank.gds
+	cp build/amo_bank/abstract/amo_bank.lef $(HANDOFF)/amo_bank.lef
+	cp build/amo_bank/abstract/amo_bank_*.lib $(HANDOFF)/
+	cp build/saone_amo/6_final.gds $(HANDOFF)/saone_amo.gds
+	cp flow/constraints/saone_amo_*.sdc flow/constraints/amo_bank.sdc $(HANDOFF)/
+	SCAN_DB=$(BANK_BUILD)/6_final.odb SCAN_NETLIST=$(HANDOFF)/amo_bank.v \
+	  openroad -no_init -exit tests/scan/write_netlist.tcl > $(HANDOFF)/amo_bank_netlist.log 2>&1
+	SCAN_DB=build/saone_amo/6_final.odb SCAN_NETLIST=$(HANDOFF)/saone_amo.v \
+	  openroad -no_init -exit tests/scan/write_netlist.tcl > $(HANDOFF)/saone_amo_netlist.log 2>&1
+	@if ls build/signoff/amo_bank/parasitics/*.spef > /dev/null 2>&1; then \
+	  for spef in build/signoff/amo_bank/parasitics/*.spef; do cp $$spef $(HANDOFF)/amo_bank_$$(basename $$spef); done; \
+	else echo "handoff: no bank SPEF yet, run make signoff-bank"; exit 1; fi
+	@if ls build/signoff/saone_amo/parasitics/*.spef > /dev/null 2>&1; then \
+	  for spef in build/signoff/saone_amo/parasitics/*.spef; do cp $$spef $(HANDOFF)/saone_amo_$$(basename $$spef); done; \
+	else echo "handoff: no top SPEF yet, run make signoff-top"; exit 1; fi
+	@echo "handoff: views in $(HANDOFF)"
+	@ls $(HANDOFF)

@@ -1,0 +1,189 @@
+#!/usr/bin/env bash
+# Flat timing runs
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+top_netlist=${FLAT_TOP_NETLIST:-build/signoff/saone_amo/layout/final.v}
+bank_netlist=${FLAT_BANK_NETLIST:-build/signoff/amo_bank/layout/final.v}
+top_spef=${FLAT_TOP_SPEF:-build/signoff/saone_amo/parasitics/CORNER.spef}
+bank_spef=${FLAT_BANK_SPEF:-build/signoff/amo_bank/parasitics/CORNER.spef}
+out=${FLAT_OUT:-build/flat}
+threads=${THREADS:-4}
+clocks=propagated
+selftest=0
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --no-parasitics) top_spef=none; bank_spef=none ;;
+    --ideal-clocks) clocks=ideal ;;
+    --selftest) selftest=1 ;;
+    *) echo "usage: $0 [--no-parasitics] [--ideal-clocks] [--selftest]"; exit 2 ;;
+  esac
+  shift
+done
+
+# Sessions: label, mode, corner and constraints
+sessions=""
+for mode in func bist shift; do
+  for corner in slow fast; do
+    sessions="$sessions $mode:$mode:$corner:flow/constraints/saone_amo_$mode.sdc"
+  done
+done
+
+# Cut the core clock period to 300 ps for the self-test, which must then fail on setup where 1000 ps passes
+if [ "$selftest" -eq 1 ]; then
+  out=$out/selftest
+  mkdir -p "$out"
+  sed 's/-name clk -period 1000 /-name clk -period 300 /' flow/constraints/saone_amo_func.sdc > "$out/saone_amo_func_300ps.sdc"
+  if ! grep -q -- "-name clk -period 300 " "$out/saone_amo_func_300ps.sdc"; then
+    echo "flat: self-test could not cut the period in saone_amo_func.sdc"
+    exit 1
+  fi
+  sessions="func:func:slow:flow/constraints/saone_amo_func.sdc func_300ps:func:slow:$out/saone_amo_func_300ps.sdc"
+fi
+rm -rf "$out/results" "$out/logs" "$out/reports"
+mkdir -p "$out/results" "$out/logs" "$out/netlists"
+echo "flat: top $top_netlist, bank $bank_netlist"
+
+# Write the netlist of a layout database
+netlist_of() {
+  local path=$1
+  if [ "${path%.odb}" = "$path" ] || [ ! -f "$path" ]; then
+    echo "$path"
+    return
+  fi
+  local target=$out/netlists/$(basename "${path%.odb}").v
+  rm -f "$target"
+  NETLIST_DB=$path NETLIST_FILE=$target openroad -no_init -no_splash -exit \
+    tests/gates/write_netlist.tcl > "$out/logs/$(basename "${path%.odb}")_netlist.log" 2>&1
+  echo "$target"
+}
+top_netlist=$(netlist_of "$top_netlist")
+bank_netlist=$(netlist_of "$bank_netlist")
+
+if [ "$top_spef" = none ]; then
+  echo "flat: wire parasitics are missing, so no figure below is a sign-off figure"
+fi
+if [ "$clocks" = ideal ]; then
+  echo "flat: clocks are ideal, for netlists without a clock tree"
+fi
+
+# Time one mode at one corner in its own session
+session() {
+  local label=$1 mode=$2 corner=$3 sdc=$4
+  local name=${label}_${corner}
+  local log=$out/logs/$name.log
+  FLAT_LABEL=$label FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_SDC=$sdc \
+    FLAT_TOP_NETLIST=$top_netlist FLAT_BANK_NETLIST=$bank_netlist \
+    FLAT_TOP_SPEF=${top_spef//CORNER/$corner} FLAT_BANK_SPEF=${bank_spef//CORNER/$corner} \
+    FLAT_RESULT=$out/results/$name.txt FLAT_REPORTS=$out/reports/$name \
+    timeout 3600 sta -no_init -no_splash -exit tests/flat/flat_timing.tcl > "$log" 2>&1
+  if [ ! -s "$out/results/$name.txt" ]; then
+    echo "$label $corner FAIL {the session stopped, see $log}" > "$out/results/$name.txt"
+  fi
+
+  # A constraint that matches nothing drops paths, except the bank's Liberty derate, which has no cell here
+  if grep "not found" "$log" | grep -v "cell 'amo_bank' not found" > "$out/logs/$name.unmatched"; then
+    echo "$label $corner FAIL {$(head -n 1 "$out/logs/$name.unmatched")}" > "$out/results/$name.txt"
+  fi
+  echo "flat: $label $corner done, $(cut -d' ' -f3 "$out/results/$name.txt")"
+}
+
+start=$(date +%s)
+for entry in $sessions; do
+  IFS=: read -r label mode corner sdc <<< "$entry"
+  while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+    wait -n
+  done
+  echo "flat: $label $corner starts"
+  session "$label" "$mode" "$corner" "$sdc" &
+done
+wait
+echo "flat: sessions took $(( $(date +%s) - start )) s"
+
+# Print the tables and the verdict
+python3 - "$out/results" "$selftest" <<'TABLE'
+import glob
+import os
+import sys
+
+folder, selftest = sys.argv[1], sys.argv[2] == "1"
+
+
+def tcl_list(text):
+    """Split a Tcl list with braces."""
+    items, depth, word = [], 0, ""
+    for character in text:
+        if character == "{":
+            if depth:
+                word += character
+            depth += 1
+        elif character == "}":
+            depth -= 1
+            if depth:
+                word += character
+        elif character == " " and depth == 0:
+            if word:
+                items.append(word)
+            word = ""
+        else:
+            word += character
+    if word:
+        items.append(word)
+    return items
+
+
+def number(text):
+    return f"{float(text):9.1f}" if text not in ("", "INF", "-INF") else f"{text:>9}"
+
+
+rows, boundaries, failures, notes = [], {}, [], set()
+order = {"func": 0, "bist": 1, "shift": 2, "slow": 0, "fast": 1}
+paths = glob.glob(os.path.join(folder, "*.txt"))
+for path in sorted(paths, key=lambda name: [order.get(part, 9) for part in os.path.basename(name)[:-4].split("_")]):
+    mode, corner, verdict, detail = tcl_list(open(path).read().strip())
+    figures = tcl_list(detail)
+    if len(figures) != 6 or not figures[0].lstrip("-").replace(".", "", 1).isdigit():
+        failures.append(f"{mode} {corner}: {detail}")
+        rows.append((mode, corner, "", "", "", "", verdict))
+        continue
+    setup_wns, setup_tns, hold_wns, hold_tns, banks, note = figures
+    notes.add(note)
+    rows.append((mode, corner, setup_wns, setup_tns, hold_wns, hold_tns, verdict))
+    if verdict != "PASS":
+        failures.append(f"{mode} {corner}: negative slack")
+    for bank in tcl_list(banks):
+        name, *slacks = tcl_list(bank)
+        worst = boundaries.setdefault((name, corner), [None] * 4)
+        for index, slack in enumerate(slacks):
+            value = float(slack)
+            if worst[index] is None or value < worst[index][0]:
+                worst[index] = (value, mode)
+
+print()
+print("mode       corner  setup WNS  setup TNS   hold WNS   hold TNS  verdict   (ps)")
+for mode, corner, *figures, verdict in rows:
+    print(f"{mode:10} {corner:6} " + "  ".join(number(value) for value in figures) + f"  {verdict}")
+if boundaries:
+    print()
+    print("bank     corner  setup in  setup out   hold in  hold out   (worst over the modes, ps)")
+    for (name, corner), worst in sorted(boundaries.items(), key=lambda item: (item[0][0], order[item[0][1]])):
+        print(f"{name:8} {corner:6} " + " ".join(f"{value:9.1f}" for value, _ in worst))
+for note in sorted(notes):
+    print(f"note: {note}")
+for failure in failures:
+    print(f"FAIL {failure}")
+if selftest:
+    setup = {row[0]: float(row[2]) if row[2] else None for row in rows}
+    if setup.get("func") is None or setup["func"] < 0:
+        print("flat: self-test FAIL, the inputs do not pass setup at 1000 ps, so the cut period proves nothing")
+        sys.exit(1)
+    caught = setup.get("func_300ps") is not None and setup["func_300ps"] < 0
+    print("flat: self-test PASS, setup passed at 1000 ps and failed at 300 ps" if caught
+          else "flat: self-test FAIL, the 300 ps clock was not caught")
+    sys.exit(0 if caught else 1)
+caveat = ", not a sign-off figure" if any("not a sign-off" in note for note in notes) else ""
+print(f"flat: {'FAIL' if failures else 'PASS'}, {len(rows)} mode and corner sessions{caveat}")
+sys.exit(1 if failures else 0)
+TABLE
