@@ -52,3 +52,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[99]", "rsp_data[100]", "rsp_data[101]", "rsp_data[102]", "rsp_data[103]"]
+reason = "status[7:3] of the response word: every status code (0x00 to 0x05) fits in status[2:0], so synthesis ties the upper bits low"

@@ -66,3 +66,7 @@ export STRAP_OFFSET = 1.2
 
 # Placement
 export PLACE_DENSITY = 0.60
+export CHANNEL_BUFFER = BUFx2_ASAP7_75t_R
+
+# Clock tree, routing and views
+include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk

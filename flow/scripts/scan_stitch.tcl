@@ -15,6 +15,27 @@ apply {{} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set core_bottom [[$block getCoreArea] yMin]
 
+  # Sort the row segments into bands
+  # Macros cut the rows into segments. Consecutive rows cut alike form a band,
+  # and each band is run one segment column at a time, so that a chain never
+  # steps sideways across a macro.
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [expr {([$box yMin] - $core_bottom) / $row_height}] [list [$box xMin] [$box xMax]]
+  }
+  set band -1
+  set previous ""
+  foreach index [lsort -integer [dict keys $segments]] {
+    set cut [lsort -integer -index 0 [dict get $segments $index]]
+    if {$cut ne $previous} {
+      incr band
+      set previous $cut
+    }
+    set band_of($index) $band
+    set cut_of($index) $cut
+  }
+
   # Collect the scan flops of each clock with their serpentine keys
   set clock_roots [dict create]
   set flops [dict create]
@@ -55,13 +76,25 @@ apply {{} {
     }
     set root [dict get $clock_roots $clock_name]
 
-    # Run even rows left to right and odd rows right to left
+    # Run even rows left to right and odd rows right to left, and the
+    # segment columns of a band up and down in turn
     lassign [$inst getLocation] x y
     set row [expr {($y - $core_bottom) / $row_height}]
+    set column 0
+    set band 0
+    if {[info exists band_of($row)]} {
+      set band $band_of($row)
+      foreach segment $cut_of($row) {
+        if {$x < [lindex $segment 1]} break
+        incr column
+      }
+      set column [expr {min($column, [llength $cut_of($row)] - 1)}]
+    }
+    set rank [expr {$column % 2 ? -$row : $row}]
     if {$row % 2} {
       set x [expr {-$x}]
     }
-    dict lappend flops $root [list $row $x $inst]
+    dict lappend flops $root [list $band $column $rank $x $inst]
   }
 
   # Give each clock the chains that the length limit needs, then the rest to the longest chains
@@ -100,7 +133,10 @@ apply {{} {
   set report {}
   set chain 0
   foreach root $roots {
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $root]]]
+    set ordered [dict get $flops $root]
+    foreach key {3 2 1 0} {
+      set ordered [lsort -integer -index $key $ordered]
+    }
     set chains [dict get $allocation $root]
     set start 0
     for {set k 0} {$k < $chains} {incr k} {
@@ -124,7 +160,7 @@ apply {{} {
 
       # Chain SI to the QN before, so that every stage inverts
       foreach member $members {
-        set inst [lindex $member 2]
+        set inst [lindex $member 4]
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
         $scan_input connect $previous
@@ -171,7 +207,7 @@ apply {{} {
       # End at the scan_out port
       $out_port connect $previous
       lappend report [list $port $root [llength $members] \
-        [[lindex $members 0 2] getName] [[lindex $members end 2] getName]]
+        [[lindex $members 0 4] getName] [[lindex $members end 4] getName]]
       incr chain
     }
   }
