@@ -25,10 +25,10 @@ foreach inst [$block getInsts] {
 # The long nets from the shared write-data drivers to the channel buffers come
 # out over the Liberty limit of 320 ps once routed, behind AOI21x1 and OAI22x1
 # drivers that have no larger size. repair_design can't buffer them here
-# (RSZ-3006), so each net with a pin slower than 300 ps gets a buffer beside
-# its driver that takes over all of its loads.
+# (RSZ-3006), so each net with a pin over the limit gets a buffer beside its
+# driver that takes over all of its loads. A margin below the limit was tried
+# and pulled in nets behind BUFx5 drivers, which the BUFx4 made slower.
 global_route -start_incremental
-set_max_transition 300 [current_design]
 set report $::env(STAGE_DIR)/5_3_eco_slew.rpt
 report_check_types -max_slew -violators > $report
 set file [open $report]
