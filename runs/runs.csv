@@ -5,3 +5,9 @@ saone_amo_02_placed_timing,top,place,54.5,0.0,-5.1,,,40330,286ddfb,2026-12-24,fu
 saone_amo_02_placed_timing,top,synth,,,,,,39488,286ddfb,2026-12-24,spine 22585 cells and 21148 without buffers and ties; area includes the banks
 amo_bank_01_first_placement,bank,place,1.1,0.0,21.2,678,,,23a267a,2026-12-24,18153 cells at synthesis; overflow from an exploratory global route outside the flow
 saone_amo_00_first_placement,top,place,-23.4,-62.7,-4.2,0,,41391,e77e458,2026-12-24,provisional bank model; spine 35059 cells
+amo_bank_02_channels,bank,place,-40.1,-1859.8,,0,,2648.2,6c55bed,2026-12-24,global route of the placed bank; channel buffers at the mouths and chains stitched by segment column; 678 overflows before
+amo_bank_03_clock_tree,bank,cts,8.3,0.0,10.1,,,,6c55bed,2026-12-24,placement parasitics; memories 40.7 to 45.2 ps early at slow; register skew 21.6 ps; 151 hold buffers
+amo_bank_04_route,bank,grt,0.5,0.0,8.4,0,,,6c55bed,2026-12-24,global-route parasitics after repair; -47.1 ps before; 54 hold buffers
+amo_bank_04_route,bank,final,3.9,0.0,1.7,0,0,2704.1,6c55bed,2026-12-24,flow extraction; 58 router iterations; utilization 53.4%; views written from this database
+amo_bank_05_slew_eco,bank,eco,3.8,0.0,1.7,0,0,2704.5,6c55bed,2026-12-24,flow extraction; 4 nets buffered behind AOI21x1 and OAI22x1; 14 pins over the slew limit before
+amo_bank_06_signoff,bank,signoff,3.8,0.0,6.4,,0,2704.5,6c55bed,2026-12-24,SIGNOFF PASS with 27 checks; skew 20.9 ps; IR drop 0.43%; first run failed structure electrical and record
