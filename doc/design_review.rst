@@ -16,12 +16,12 @@ The plan was reviewed before design work began by readers who had only the requi
      - Memories clocked 50 ps after their driving registers need about 108 ps of hold at the fast corner against about 60 ps of clock-to-output and mux, so all 478 memory inputs of a bank miss hold.
      - high
      - The memory clock pins are clocked about 40 ps early at the slow corner, paid for by the input paths' setup slack.
-     - Hold at the fast corner on every memory pin after clock tree synthesis, and the hold-buffer count in the run record (not run yet).
+     - Bank run amo_bank_03: the memories are clocked 40.7 to 45.2 ps early at the slow corner, the worst hold on the 862 memory inputs at the fast corner is +20.9 ps after the tree, and the bank needed 205 hold buffers in all.
    * - R2
      - Six macros with all pins on one 33.6 um M4 edge do not fit along the bank's long edge, and a second column faces the first one's blocked back.
      - high
      - One row of three facing pairs along the outer short edge, each pair sharing an inward pin channel.
-     - Bank placement and global route without overflow, and the floorplan check.
+     - Bank run amo_bank_02: global route went from 678 overflows to none once every shared memory input got its own buffer in each pin channel. The floorplan check holds the macro row in CI.
    * - R3
      - With ``rsp_ready`` low for 20 cycles, or two large barriers completing together, the spine's per-bank buffers overflow and responses or wakes are lost.
      - high
@@ -51,12 +51,12 @@ The plan was reviewed before design work began by readers who had only the requi
      - The only installed memory models had other pins and ORed writes.
      - medium
      - The project's own 1R1W models with the Liberty's pins, a masked write, an unknown same-row read and a plusarg fault.
-     - ``bist`` and ``bist_fault`` on RTL (the assembled netlist is not simulated yet).
+     - ``bist`` and ``bist_fault`` on RTL, and the netlist BIST script on the assembled synthesized and placed netlists (not yet on the routed ones).
    * - R9
      - The first IR-drop split of 0.8% in a bank and 2.2% at the top left the top short.
      - medium
      - 0.5% inside a bank and 2.5% at the top, fed from bumps at about 50 um for each rail.
-     - Sign-off's drop check at both levels (not run yet).
+     - Sign-off's drop check: 0.43% in the bank (run amo_bank_06). The top's check has not run yet.
    * - C1
      - A bank that grants its initial credits after every clear pass gives the spine 18 credits for 9 places after a BIST run, and a later stall overflows the queue.
      - high
