@@ -580,7 +580,7 @@ The core clock enters at the middle of the south edge and runs up a trunk along 
 
 The spine's registers at the bank interface must be clocked within 30 ps of the bank's port registers, so the top's tree is balanced against the bank's own insertion delay from its ``clk`` pin, which the bank's timing view will carry. Sign-off checks the skew at the port registers.
 
-The memory clock pins are clocked about 40 ps before the registers that drive their inputs, at the slow corner (design review R1). Most of the macros' 50 ps hold time is then met by skew instead of by hold buffers on the 478 memory inputs of each bank. The memory inputs come straight from flops through the BIST mux and have hundreds of picoseconds of setup slack to pay for this, and the read path gains the offset. The offset shrinks at the fast corner, where hold is checked. This offset is not built yet.
+The memory clock pins are clocked about 40 ps before the registers that drive their inputs, at the slow corner (design review R1). Most of the macros' 50 ps hold time is then met by skew instead of by hold buffers on the 478 memory inputs of each bank. The memory inputs come straight from flops through the BIST mux and have hundreds of picoseconds of setup slack to pay for this, and the read path gains the offset. The offset shrinks at the fast corner, where hold is checked. In the routed bank the memories are clocked 40.7 to 45.2 ps early at the slow corner and 19.5 to 23.3 ps early at the fast corner. The memory clock pins are taken off the clock net before the tree is built, and each memory is then driven by its own BUFx12f hung from a trunk buffer on the root net, chosen so that the offset falls in that range.
 
 Power grid and IR drop
 ----------------------
@@ -653,7 +653,7 @@ Timing and drop figures below rest on the memories' typical-only Liberty, derate
      - +1.1 ps, TNS 0, worst path ``u_hazard.feedback_select`` to ``u_alu.result``
    * - spine cells
      - about 15,000, and the size check allows 30,000
-     - 35,059, being reduced with clock gates on the buffer entries
+     - 35,059 at first, 21,148 logic cells (22,585 with buffers) once the buffer entries were clock-gated
    * - spine width
      - about 50 um
      - 53.6 um, 54.0 um with the current pin order
@@ -662,7 +662,7 @@ Timing and drop figures below rest on the memories' typical-only Liberty, derate
      - 224.64 x 226.26 um, 225.07 x 226.26 um with the current pin order
    * - spine func WNS, placed (estimate)
      - 0 ps or better
-     - -23.4 ps against a provisional bank timing model, being fixed
+     - -23.4 ps at first, +54.5 ps with shallow fill counters, both against a provisional bank timing model
    * - SLVT cells
      - at most 25%
      - none, because only RVT and LVT are loaded
@@ -687,15 +687,27 @@ Timing and drop figures below rest on the memories' typical-only Liberty, derate
 
 The cell area grew 12.7% from the netlist to the placed bank, over the 10% margin. The scan flops alone add 253.5 um2 (10.8%), because ``SDFHx1`` is 25% larger than the flop that it replaces, and port buffers and tie cells add most of the rest. Utilization is 52.7% against 52% as a result. A margin of about 13% would match this placement. The last four rows come from the top-level testbench on RTL.
 
-Not built yet
--------------
+RTL freeze
+----------
 
-The following are not built or run yet:
+The RTL is frozen at commit 286ddfb. Later changes need a reason from a report, a review or a failing test. The outlines that 52% bank utilization gives are:
 
-- clock tree synthesis at both levels, with the memory clock offset and the 30 ps port-register skew target
-- routing, parasitic extraction and the hand-off views
-- the bank's timing abstract from its own layout, which replaces the provisional model behind the spine's figures
-- sign-off at either level, including hold at the fast corner, drop with the bumps as sources, DRC and LVS
-- flat timing across both levels with extracted parasitics
-- the scan shift simulation through every chain
-- BIST and scan simulation of the assembled netlist
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+   * - ``amo_bank``
+     - 83.376 x 108.270 um
+     - 79.056 x 103.950 um
+   * - ``saone_amo``
+     - 225.072 x 226.260 um
+     - spine 54.0 um wide between the banks
+
+The signed-off bank is 53.4% utilized after the clock tree, repair and fill (run amo_bank_06).
+
+Open work
+---------
+
+The bank partition is signed off (run amo_bank_06). The top level, flat timing with extracted parasitics across both levels, and the netlist BIST on routed netlists are still open, and the README lists their state.
