@@ -17,7 +17,7 @@ signoff-top: signoff-bank top
 signoff-scripts: signoff-top
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory scan-shift-bank
-	$(MAKE) --no-print-directory bist-netlist flat-timing
+	$(MAKE) --no-print-directory bist-netlist flat-timing vt-share
 
 # Collect the hand-off views of both levels
 handoff: bank top
@@ -39,3 +39,11 @@ handoff: bank top
 	else echo "handoff: no top SPEF yet, run make signoff-top"; exit 1; fi
 	@echo "handoff: views in $(HANDOFF)"
 	@ls $(HANDOFF)
+
+# Hold both final layouts to the SLVT share, and show that the count fails a tight limit
+.PHONY: vt-share
+vt-share:
+	VT_DB=$(BANK_BUILD)/6_final.odb VT_FLAVOUR=SL VT_LIMIT_PCT=25 openroad -no_init -exit tests/measure/vt_share.tcl
+	VT_DB=build/saone_amo/6_final.odb VT_FLAVOUR=SL VT_LIMIT_PCT=25 openroad -no_init -exit tests/measure/vt_share.tcl
+	! VT_DB=$(BANK_BUILD)/6_final.odb VT_FLAVOUR=L VT_LIMIT_PCT=0 openroad -no_init -exit tests/measure/vt_share.tcl
+	@echo "vt-share: the count failed a 0% limit on LVT cells, as it must"
