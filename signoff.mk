@@ -17,7 +17,8 @@ signoff-top: signoff-bank top
 signoff-scripts: signoff-top
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory scan-shift-bank
-	$(MAKE) --no-print-directory bist-netlist flat-timing vt-share
+	$(MAKE) --no-print-directory bist-netlist GATES_TOP_NETLIST=build/saone_amo/6_final.odb GATES_BANK_NETLIST=$(BANK_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory flat-timing vt-share
 
 # Collect the hand-off views of both levels
 handoff: bank top
