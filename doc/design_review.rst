@@ -51,7 +51,7 @@ The plan was reviewed before design work began by readers who had only the requi
      - The only installed memory models had other pins and ORed writes.
      - medium
      - The project's own 1R1W models with the Liberty's pins, a masked write, an unknown same-row read and a plusarg fault.
-     - ``bist`` and ``bist_fault`` on RTL, and the netlist BIST script on the assembled synthesized and placed netlists (not yet on the routed ones).
+     - ``bist`` and ``bist_fault`` on RTL, and the netlist BIST script on assembled netlists: synthesized, placed, and the routed bank in the top after its clock tree (1,420 cycles, faults in banks 0, 2 and 3 flagged). The routed top is not simulated yet.
    * - R9
      - The first IR-drop split of 0.8% in a bank and 2.2% at the top left the top short.
      - medium
