@@ -8,28 +8,38 @@ The placed top level (run saone_amo_02, commit 286ddfb): the spine down the cent
 
 ## Status
 
-The design is not signed off. Both levels are placed at 1.0 GHz. Clock trees, routing, GDS and the full `signoff` runs are not done yet, and every figure that needs them is open in the table below.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is placed with its clock tree against the bank's own views and is being routed; its `signoff` run, flat timing across both levels with extracted parasitics, and the routed top's netlist BIST have not run, so the top's rows below are open. The RTL is frozen at commit 286ddfb.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, bank, placed (func, bist) | 1.0 GHz at SS, WNS >= -50 ps at placement | +1.1 ps, TNS 0 (ideal clocks) | amo_bank_01 | 23a267a |
-| core clock, top, placed (func, bist) | as above | +54.5 ps, TNS 0 (ideal clocks, provisional bank model) | saone_amo_02 | 286ddfb |
-| sign-off timing with parasitics, both corners | no negative slack | not run | | |
-| atomics per cycle | at least 1.0 | 1.000 | bench `workload` | 7132847 |
-| atomic latency | at most 12 cycles | 10 | bench `workload` | 7132847 |
-| pass-through latency | at most 3 cycles | 2 | bench `workload` | 7132847 |
-| BIST of 24 macros | at most 10,000 cycles | 1,420 | bench `bist` | 7132847 |
-| faulty macro flagged over APB | exact bank and memory | flagged (bank 2 memory 4, bank 1 memory 0) | bench `bist_fault` | 7132847 |
-| bank cells | 32,000 planned (1.5x allowed) | 18,153 | amo_bank_01 | 23a267a |
+| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | amo_bank_06 | 6c55bed |
+| top timing after the clock tree (func) | no negative slack | setup +19.3 ps at SS, hold +9.6 ps at FF, placement parasitics | saone_amo_03 | not landed yet |
+| top sign-off and flat timing | SIGNOFF PASS, no negative flat slack | not run | | |
+| atomics per cycle | at least 1.0 | 1.000 | bench `workload` | 29bf364 |
+| atomic latency | at most 12 cycles | 10 | bench `workload` | 29bf364 |
+| pass-through latency | at most 3 cycles | 2 | bench `workload` | 29bf364 |
+| BIST of 24 macros | at most 10,000 cycles | 1,420 on RTL and on the routed bank netlist in the top | bench `bist`, netlist BIST | 29bf364, 126c7af |
+| faulty macro flagged over APB | exact bank and memory | flagged in banks 0, 1, 2 and 3 | bench `bist_fault`, netlist BIST | 29bf364 |
+| bank cells | 32,000 planned (1.5x allowed) | 18,147 synthesized, 16,556 logic | amo_bank_06 | 6c55bed |
 | spine logic cells | 20,000 planned (1.5x allowed) | 21,148 | saone_amo_02 | 286ddfb |
-| bank utilization | 52% | 52.7% | amo_bank_01 | 23a267a |
-| bank outline | 1.3:1, long edge on the spine | 83.376 x 108.270 um (1.299) | amo_bank_01 | 23a267a |
-| channels between banks | at most 12 um | 5.44 um | saone_amo_02 | 286ddfb |
-| SLVT share | at most 25% of cells | 0% | saone_amo_02 | 286ddfb |
-| scan chains | at most 300 flops, no mixed levels | bank 16 of 217 to 218, spine 28 of 81 to 266 | saone_amo_02 | 286ddfb |
-| static IR drop | 0.5% bank, 2.5% top | not run by sign-off | | |
+| bank utilization | 52% | 52.7% placed, 53.4% signed off | amo_bank_06 | 6c55bed |
+| bank outline | 1.3:1, long edge on the spine | 83.376 x 108.270 um (1.299) | amo_bank_06 | 6c55bed |
+| die | | 225.072 x 226.260 um | saone_amo_02 | 286ddfb |
+| channels between banks | at most 12 um | 5.40 um | saone_amo_02 | 286ddfb |
+| bank port registers | within 30 ps of the mean | 9.6 ps | amo_bank_06 | 6c55bed |
+| memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
+| SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) | vt-share | c2828e8 |
+| scan chains | at most 300 flops, no mixed levels | bank 16 of 217 to 218, spine 28 of 81 to 266, all 16 bank chains shift | scan-shift-bank | 1b1355f |
+| static IR drop | 0.5% bank, 2.5% top | bank 0.43%, top not run | amo_bank_06 | 6c55bed |
 | RTL coverage | 90% lines and branches | 98.8% and 98.7% | CI | 7132847 |
-| mutants | 26 of 30 and 14 of 20 caught | passed, with survivors listed in CI | CI | 7132847 |
+| mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20, bank 30 of 30 and 19 of 20 | CI | 29bf364 |
+
+Known weaknesses:
+
+- One mutant survives at the top: with `replay_wait` stuck low in the bank, a completion held behind a walk and the requests after it are answered about two cycles earlier, with the same data, order and wakes. The specification fixes no timing there, so no test of the ports can catch it.
+- The bank's margins are thin (setup +3.8 ps, hold +6.4 ps). Flat timing is expected to read hold in a bank a few picoseconds worse than the bank alone.
+- Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die.
+- The Murphi pipeline model covers fetch-add and arrivals; swap, compare-swap and setup run only behind a switch that does not finish within five minutes.
 
 ## Using the repository
 
@@ -40,6 +50,9 @@ You need the tools of an ASAP7 OpenROAD flow: OpenROAD-flow-scripts (`FLOW_HOME`
 | `make ci` | the test command: bench, coverage and mutants at both levels, the four-state check, the bank's flow through placement with its floorplan, chain and scan-shift checks, and early sign-off of both levels |
 | `make bank-place` | bank synthesis, floorplan, grid, scan and placement into `build/amo_bank/` |
 | `make top-place` | top synthesis, floorplan, grid, scan and placement into `build/saone_amo/` |
+| `make bank` | the bank through clock tree, routing, fill, GDS and its LEF and Liberty views |
+| `make signoff` | both levels to GDS, the `signoff` command on each, then the project's own scripts (four-state check, scan shift, netlist BIST, flat timing, SLVT share) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff/` |
 | `make model` | the Murphi models of the bank's messages and pipeline (outside CI) |
 | `tests/xcheck/run.sh` | the four-state reset check in Icarus |
 
