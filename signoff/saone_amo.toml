@@ -49,6 +49,27 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "outside reset pins, each released through its own two-flop synchronizer"
 
+# APB crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_toggle*", "u_apb_reset_sync.reset_n*"]
+reason = "the APB request toggle and the APB reset level, each through the two flops of amo_sync in u_command_port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_port.acknowledge_toggle*", "u_command_port.done_toggle*", "u_command_port.busy*", "u_broadcast.engine_ready*", "u_core_reset_sync.reset_n*"]
+reason = "the acknowledge and BIST done toggles, the busy and ready levels and the core reset level, each through the two flops of amo_sync in u_apb_slave"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_bist*", "u_apb_slave.request_barrier*", "u_apb_slave.request_target*"]
+reason = "held command data, loaded before request_toggle flips and taken by u_command_port only on the toggle's event"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_port.acknowledge_refused*", "u_bist_sequencer.fail*"]
+reason = "the held setup answer and BIST fail bits, taken by u_apb_slave only on the acknowledge or done toggle's event"
+
 # Scan ports outside shift
 # scan_en is held low in func and bist, so the chain ends carry no data there. They get a small outside
 # budget against clk, which keeps every path constrained.
@@ -57,3 +78,22 @@ name = "scan_*"
 modes = ["func", "bist"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# Power sources
+# The bumps of flow/saone_amo/bumps.csv, each fed at its point on the M9 strap below it. Rewrite these
+# lists whenever make top-bumps rewrites the map.
+[power]
+sources.VDD = [
+  ["M9", 12.536, 38.128], ["M9", 12.536, 88.132], ["M9", 12.536, 138.132], ["M9", 12.536, 188.132],
+  ["M9", 62.536, 38.128], ["M9", 62.536, 88.132], ["M9", 62.536, 138.132], ["M9", 62.536, 188.132],
+  ["M9", 112.536, 38.128], ["M9", 112.536, 88.132], ["M9", 112.536, 138.132], ["M9", 112.536, 188.132],
+  ["M9", 162.536, 38.128], ["M9", 162.536, 88.132], ["M9", 162.536, 138.132], ["M9", 162.536, 188.132],
+  ["M9", 212.536, 38.128], ["M9", 212.536, 88.132], ["M9", 212.536, 138.132], ["M9", 212.536, 188.132],
+]
+sources.VSS = [
+  ["M9", 37.536, 13.128], ["M9", 37.536, 63.128], ["M9", 37.536, 113.132], ["M9", 37.536, 163.132],
+  ["M9", 37.536, 213.132], ["M9", 87.536, 13.128], ["M9", 87.536, 63.128], ["M9", 87.536, 113.132],
+  ["M9", 87.536, 163.132], ["M9", 87.536, 213.132], ["M9", 137.536, 13.128], ["M9", 137.536, 63.128],
+  ["M9", 137.536, 113.132], ["M9", 137.536, 163.132], ["M9", 137.536, 213.132], ["M9", 187.536, 13.128],
+  ["M9", 187.536, 63.128], ["M9", 187.536, 113.132], ["M9", 187.536, 163.132], ["M9", 187.536, 213.132],
+]

@@ -11,6 +11,6 @@ gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.25 $::image_file
+  save_image -resolution 0.45 $::image_file
 } false
 puts "saone_amo: wrote $::image_file"
