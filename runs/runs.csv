@@ -11,5 +11,5 @@ amo_bank_04_route,bank,grt,0.5,0.0,8.4,0,,,6c55bed,2026-12-24,global-route paras
 amo_bank_04_route,bank,final,3.9,0.0,1.7,0,0,2704.1,6c55bed,2026-12-24,flow extraction; 58 router iterations; utilization 53.4%; views written from this database
 amo_bank_05_slew_eco,bank,eco,3.8,0.0,1.7,0,0,2704.5,6c55bed,2026-12-24,flow extraction; 4 nets buffered behind AOI21x1 and OAI22x1; 14 pins over the slew limit before
 amo_bank_06_signoff,bank,signoff,3.8,0.0,6.4,,0,2704.5,6c55bed,2026-12-24,SIGNOFF PASS with 27 checks; skew 20.9 ps; IR drop 0.43%; first run failed structure electrical and record
-saone_amo_03_clock_tree,top,cts,10.4,0.0,9.9,,,41110,uncommitted,2026-12-24,bank flow views; slow WNS and fast hold after repair; 8039 hold buffers; bank port registers within 20 ps of the spine's
-saone_amo_03_clock_tree,top,global_route,-7.2,-7.2,9.5,0,,,uncommitted,2026-12-24,one pass-through input over its hold buffers; no overflow on M2 to M7
+saone_amo_03_clock_tree,top,cts,10.4,0.0,9.9,,,41110,4ff5e0b,2026-12-24,bank flow views; slow WNS and fast hold after repair; 8039 hold buffers; bank port registers within 20 ps of the spine's
+saone_amo_03_clock_tree,top,global_route,-7.2,-7.2,9.5,0,,,4ff5e0b,2026-12-24,one pass-through input over its hold buffers; no overflow on M2 to M7
