@@ -49,6 +49,17 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "outside reset pins, each released through its own two-flop synchronizer"
 
+# Unused APB bits
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register of the map has a field above bit 23 (BIST_FAIL is the widest), so these read bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the writable registers SETUP and BIST_CONTROL use bits 15:0 at most, and the map ignores the rest"
+
 # APB crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -69,6 +80,21 @@ reason = "held command data, loaded before request_toggle flips and taken by u_c
 scheme = "qualified"
 from = ["u_command_port.acknowledge_refused*", "u_bist_sequencer.fail*"]
 reason = "the held setup answer and BIST fail bits, taken by u_apb_slave only on the acknowledge or done toggle's event"
+
+# Constant bank outputs
+# The bank ties rsp_data[103:99], the high bits of the status field, low, since no status code exceeds 0x05.
+# Its Liberty view gives a constant output no arc, so the top sees them as unclocked.
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.rsp_data[99]", "u_bank*.rsp_data[100]", "u_bank*.rsp_data[101]", "u_bank*.rsp_data[102]", "u_bank*.rsp_data[103]"]
+reason = "tied low inside every bank (TIELOx1), because the status codes end at 0x05"
+
+# The pclk scan chain's end
+[[crossing]]
+scheme = "other"
+from = ["u_apb_slave.apb_prdata[0]"]
+to = ["scan_out"]
+reason = "scan_out[91] ends the chain of pclk flops, whose last is apb_prdata[0]. Outside shift scan_en is low and nothing samples the scan outputs, and in shift both clocks are driven in phase"
 
 # Scan ports outside shift
 # scan_en is held low in func and bist, so the chain ends carry no data there. They get a small outside

@@ -7,7 +7,7 @@ load_corners $::env(TOP_BUILD)/5_2_route.odb $corners
 set block [ord::get_db_block]
 
 # Fill every free site of the rows
-# Plain fillers only, because decaps dropped in after routing can break spacing to the wires.
+# Plain fillers of both flavours only, because decaps dropped in after routing can break spacing to the wires.
 filler_placement $::env(TOP_FILL_CELLS)
 check_placement
 global_connect

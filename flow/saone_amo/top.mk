@@ -39,6 +39,9 @@ $(TOP_BUILD)/%.hash: FORCE
 	@sha256sum $(filter-out FORCE,$^) $(TOP_OUTSIDE) $(TOP_OUTSIDE_GDS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "saone_amo: inputs of $* changed"; fi
 
+# Keep the timing reports' stamps, which make would otherwise delete as intermediate files
+.PRECIOUS: $(TOP_BUILD)/reports/%.hash
+
 $(TOP_BUILD)/bank/amo_bank.hash: $(TOP_ABSTRACT_INPUTS)
 $(TOP_BUILD)/1_synth.hash: $(shell python3 $(TOP_FLOW)/spine_files.py rtl) $(TOP_FLOW)/spine_files.py $(TOP_COMMON)
 $(TOP_BUILD)/2_1_floorplan.hash: $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl flow/pins/saone_amo.pins $(TOP_COMMON)
@@ -151,7 +154,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.hash
 	@echo "saone_amo: 6_final.gds with $(if $(TOP_BANK_GDS),$(TOP_BANK_GDS),no bank GDS, the banks are empty cells)"
 	@$(TOP_ORFS) do-klayout_tech do-klayout RESULTS_DIR=$(abspath $(TOP_BUILD)) > $(TOP_BUILD)/logs/6_gds.log 2>&1
 	@start=$$(date +%s); \
-	GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=saone_amo \
+	GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=saone_amo \
 	  -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(TOP_GDS_FILES)" \
 	  -rd seal_file="" -rd out_file=$(abspath $@) \
