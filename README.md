@@ -2,19 +2,20 @@
 
 Saone-AMO is the remote atomic and barrier engine of a supercomputer NIC. It takes one atomic request per core cycle from the NIC's packet pipeline (fetch-add, swap, compare-swap and barrier arrive), performs it in one of four bank partitions, and returns one response per request. Completed barriers wake their waiters on a separate port, a 544-bit host-interface bus passes through the spine, and each bank tests its six SRAM macros with its own memory BIST, controlled over APB. It is built in ASAP7 for 1.0 GHz at the slow corner, as a spine and four placements of one hardened bank partition, `amo_bank`.
 
-![Placed top level](runs/saone_amo_place.png)
+![Routed top level](runs/saone_amo_route.png)
 
-The placed top level (run saone_amo_02, commit 286ddfb): the spine down the centre, banks 0 and 1 at the south, 2 and 3 at the north.
+The routed top level (run saone_amo_04, commit 4a045e0): the spine down the centre, banks 0 and 1 at the south, 2 and 3 at the north.
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is placed with its clock tree against the bank's own views and is being routed; its `signoff` run, flat timing across both levels with extracted parasitics, and the routed top's netlist BIST have not run, so the top's rows below are open. The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is routed to GDS with its clock tree balanced against the bank's own views, but it misses setup by 28.3 ps at SS and hold by 3.6 ps at FF with the flow's extraction, and no ECO round has run. Its first `signoff` run had not finished when this was written, and flat timing across both levels with extracted parasitics and the routed top's netlist BIST have not run, so the top's rows below are open. `signoff/pending` lists each miss. The RTL is frozen at commit 286ddfb.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | amo_bank_06 | 6c55bed |
-| top timing after the clock tree (func) | no negative slack | setup +19.3 ps at SS, hold +9.6 ps at FF, placement parasitics | saone_amo_03 | not landed yet |
-| top sign-off and flat timing | SIGNOFF PASS, no negative flat slack | not run | | |
+| top timing after the clock tree (func) | no negative slack | setup +10.4 ps at SS, hold +9.9 ps at FF, placement parasitics | saone_amo_03 | 4ff5e0b |
+| top timing after routing (func) | no negative slack | setup -28.3 ps at SS, hold -3.6 ps at FF, flow extraction | saone_amo_04 | 4a045e0 |
+| top sign-off and flat timing | SIGNOFF PASS, no negative flat slack | not recorded | | |
 | atomics per cycle | at least 1.0 | 1.000 | bench `workload` | 29bf364 |
 | atomic latency | at most 12 cycles | 10 | bench `workload` | 29bf364 |
 | pass-through latency | at most 3 cycles | 2 | bench `workload` | 29bf364 |
