@@ -112,32 +112,32 @@ Scan
 Hand-off views
 --------------
 
-The Makefile has no hand-off target yet. The table names the file that each view will have, where sign-off expects one, and what exists today.
+``make handoff`` collects the views of both levels into ``build/handoff/``. It needs both sign-off runs, because the SPEF files are the ones that sign-off extracts.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - source
      - status
    * - GDS
      - ``build/saone_amo/6_final.gds``, ``build/amo_bank/6_final.gds``
-     - not built, because routing is not in the flow yet
+     - both built. The bank's is signed off, the top's is not.
    * - LEF
      - ``build/amo_bank/abstract/amo_bank.lef``
-     - not built. The top flow uses a provisional bank abstract (``build/saone_amo/bank/amo_bank.lef``) written from the port list by ``flow/saone_amo/bank_abstract.py``. There is no LEF of the top yet.
+     - the bank's abstract is built from its routed layout. There is no LEF of the top.
    * - Liberty
      - ``build/amo_bank/abstract/amo_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - not built. The provisional bank model has one corner with 400 ps of setup and 400 ps of clock to output on every pin. There is no Liberty of the top yet.
+     - built, one corner to a session, from an SDC without a driving cell. There is no Liberty of the top.
    * - netlist
-     - ``build/saone_amo/1_synth.v``, ``build/amo_bank/1_synth.v``
-     - synthesized netlists exist, before scan insertion and placement. A final netlist does not.
+     - written from ``6_final.odb`` of each level
+     - both can be written. The top's netlist still has the timing misses listed in ``signoff/pending``.
    * - SPEF
-     - none yet
-     - not built, because nothing is routed
+     - ``build/signoff/NAME/parasitics/``
+     - the bank's exists from its sign-off run. The top's needs its sign-off run.
    * - SDC
      - ``flow/constraints/*.sdc``
-     - exist, one file for each mode
+     - one file for each mode and level
 
 What you must provide
 ---------------------
