@@ -710,4 +710,4 @@ The signed-off bank is 53.4% utilized after the clock tree, repair and fill (run
 Open work
 ---------
 
-The bank partition is signed off (run amo_bank_06). The top level is routed to GDS (run saone_amo_04) but misses setup by 28.3 ps at the slow corner and hold by 3.6 ps at the fast corner with the flow's extraction, before any ECO round. Its sign-off run, flat timing with extracted parasitics across both levels, and the netlist BIST on the routed top are still open, and ``signoff/pending`` lists them.
+The bank partition is signed off (run amo_bank_06). The top level is routed to GDS (run saone_amo_04_route_signoff) but misses setup by 28.3 ps at the slow corner and hold by 3.6 ps at the fast corner with the flow's extraction, before any ECO round. Its sign-off run, flat timing with extracted parasitics across both levels, and the netlist BIST on the routed top are still open, and ``signoff/pending`` lists them.

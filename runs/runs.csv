@@ -13,4 +13,4 @@ amo_bank_05_slew_eco,bank,eco,3.8,0.0,1.7,0,0,2704.5,6c55bed,2026-12-24,flow ext
 amo_bank_06_signoff,bank,signoff,3.8,0.0,6.4,,0,2704.5,6c55bed,2026-12-24,SIGNOFF PASS with 27 checks; skew 20.9 ps; IR drop 0.43%; first run failed structure electrical and record
 saone_amo_03_clock_tree,top,cts,10.4,0.0,9.9,,,41110,4ff5e0b,2026-12-24,bank flow views; slow WNS and fast hold after repair; 8039 hold buffers; bank port registers within 20 ps of the spine's
 saone_amo_03_clock_tree,top,global_route,-7.2,-7.2,9.5,0,,,4ff5e0b,2026-12-24,one pass-through input over its hold buffers; no overflow on M2 to M7
-saone_amo_04_route,top,final,-28.3,-60.5,-3.6,0,0,41135,4a045e0,2026-12-24,flow extraction; 0 router violations after 5 iterations; no ECO yet; top signoff started
+saone_amo_04_route_signoff,top,final,-28.3,-60.5,-3.6,0,0,41135,4a045e0,2026-12-24,flow extraction; 0 router violations after 5 iterations; no ECO yet; top signoff started

@@ -18,6 +18,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold scan_en low, so the scan inputs of the flops and clock gates are not timed as functional paths.
 set_case_analysis 0 [get_ports scan_en]
 
+# Tie the constant bank outputs
+# Each bank ties rsp_data[103:99], the status field's high bits, low, and its Liberty view gives a constant
+# output no arc. Holding them at 0 keeps the 160 buffer flops behind them from reading as unconstrained.
+set_case_analysis 0 [get_pins {u_bank*/rsp_data[99] u_bank*/rsp_data[100] u_bank*/rsp_data[101] u_bank*/rsp_data[102] u_bank*/rsp_data[103]}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

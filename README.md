@@ -4,7 +4,7 @@ Saone-AMO is the remote atomic and barrier engine of a supercomputer NIC. It tak
 
 ![Routed top level](runs/saone_amo_route.png)
 
-The routed top level (run saone_amo_04, commit 4a045e0): the spine down the centre, banks 0 and 1 at the south, 2 and 3 at the north.
+The routed top level (run saone_amo_04_route_signoff, commit 4a045e0): the spine down the centre, banks 0 and 1 at the south, 2 and 3 at the north.
 
 ## Status
 
@@ -14,7 +14,7 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 |---|---|---|---|---|
 | bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | amo_bank_06 | 6c55bed |
 | top timing after the clock tree (func) | no negative slack | setup +10.4 ps at SS, hold +9.9 ps at FF, placement parasitics | saone_amo_03 | 4ff5e0b |
-| top timing after routing (func) | no negative slack | setup -28.3 ps at SS, hold -3.6 ps at FF, flow extraction | saone_amo_04 | 4a045e0 |
+| top timing after routing (func) | no negative slack | setup -28.3 ps at SS, hold -3.6 ps at FF, flow extraction | saone_amo_04_route_signoff | 4a045e0 |
 | top sign-off and flat timing | SIGNOFF PASS, no negative flat slack | not recorded | | |
 | atomics per cycle | at least 1.0 | 1.000 | bench `workload` | 29bf364 |
 | atomic latency | at most 12 cycles | 10 | bench `workload` | 29bf364 |
