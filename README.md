@@ -8,14 +8,15 @@ The routed top level (run saone_amo_04_route_signoff, commit 4a045e0): the spine
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is routed to GDS with its clock tree balanced against the bank's own views, but it misses setup by 28.3 ps at SS and hold by 3.6 ps at FF with the flow's extraction, and no ECO round has run. Its first `signoff` run had not finished when this was written, and flat timing across both levels with extracted parasitics and the routed top's netlist BIST have not run, so the top's rows below are open. `signoff/pending` lists each miss. The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is routed to GDS with its clock tree balanced against the bank's own views, but it misses setup by 28.3 ps at SS and hold by 3.6 ps at FF with the flow's extraction, and no ECO round has run. Its first `signoff` run fails several checks, the worst being static IR drop (17.1% on VSS against 2.5%), and had not finished every check when this was written, and flat timing across both levels with extracted parasitics and the routed top's netlist BIST have not run, so the top's rows below are open. `signoff/pending` lists each miss. The RTL is frozen at commit 286ddfb.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | amo_bank_06 | 6c55bed |
 | top timing after the clock tree (func) | no negative slack | setup +10.4 ps at SS, hold +9.9 ps at FF, placement parasitics | saone_amo_03 | 4ff5e0b |
 | top timing after routing (func) | no negative slack | setup -28.3 ps at SS, hold -3.6 ps at FF, flow extraction | saone_amo_04_route_signoff | 4a045e0 |
-| top sign-off and flat timing | SIGNOFF PASS, no negative flat slack | not recorded | | |
+| top sign-off | SIGNOFF PASS | first run incomplete: slack, ir, clocks, electrical, structure, crossings, constrained and exceptions fail; bench, gatesim, equiv, rtl, lvs, routing, power and sdc pass | saone_amo_04_route_signoff | 4a045e0 |
+| flat timing across both levels | no negative slack | not run on extracted parasitics | | |
 | atomics per cycle | at least 1.0 | 1.000 | bench `workload` | 29bf364 |
 | atomic latency | at most 12 cycles | 10 | bench `workload` | 29bf364 |
 | pass-through latency | at most 3 cycles | 2 | bench `workload` | 29bf364 |
@@ -31,7 +32,7 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 | memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
 | SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) | vt-share | c2828e8 |
 | scan chains | at most 300 flops, no mixed levels | bank 16 of 217 to 218, spine 28 of 81 to 266, all 16 bank chains shift | scan-shift-bank | 1b1355f |
-| static IR drop | 0.5% bank, 2.5% top | bank 0.43%, top not run | amo_bank_06 | 6c55bed |
+| static IR drop | 0.5% bank, 2.5% top | bank 0.43%; top 7.8% VDD, 17.1% VSS | amo_bank_06, saone_amo_04_route_signoff | 6c55bed, 4a045e0 |
 | RTL coverage | 90% lines and branches | 98.8% and 98.7% | CI | 7132847 |
 | mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20, bank 30 of 30 and 19 of 20 | CI | 29bf364 |
 
