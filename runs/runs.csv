@@ -14,3 +14,6 @@ amo_bank_06_signoff,bank,signoff,3.8,0.0,6.4,,0,2704.5,6c55bed,2026-12-24,SIGNOF
 saone_amo_03_clock_tree,top,cts,10.4,0.0,9.9,,,41110,4ff5e0b,2026-12-24,bank flow views; slow WNS and fast hold after repair; 8039 hold buffers; bank port registers within 20 ps of the spine's
 saone_amo_03_clock_tree,top,global_route,-7.2,-7.2,9.5,0,,,4ff5e0b,2026-12-24,one pass-through input over its hold buffers; no overflow on M2 to M7
 saone_amo_04_route_signoff,top,final,-28.3,-60.5,-3.6,0,0,41135,4a045e0,2026-12-24,flow extraction; 0 router violations after 5 iterations; no ECO yet; top signoff started
+saone_amo_04_route_signoff,top,route,-44.3,-154.4,1.7,0,0,41135,uncommitted,2026-12-24,extracted func at SS with fast hold; 9 pass-through inputs over their hold buffers; detailed routing 5047 s on 6 threads
+saone_amo_04_route_signoff,top,signoff,-48.9,,-267.7,,772,41135,uncommitted,2026-12-24,SIGNOFF FAIL: 20 passed; ir 17.1% VSS; drc markers all inside the banks; shift hold from the old shift SDC; clock slew 88.8 ps
+saone_amo_04_route_signoff,top,signoff_rerun,-48.9,,1.7,,,41135,uncommitted,2026-12-24,structure crossings constrained exceptions and hold pass after the configuration and SDC fixes; only emptied pending rows fail there

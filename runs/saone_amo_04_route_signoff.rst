@@ -71,4 +71,34 @@ Sign-off found these misses, which are in ``signoff/pending``:
 - clocks: 19 station flops at 88.8 ps of clock slew at the typical corner, against 60 ps.
 - electrical: six pins at 337.8 ps of slew against 320 ps, and 86 ports with no buffer between pin and logic, because the top has no port buffering step.
 
-The shift hold misses between ``clk`` and ``pclk`` (-267.7 ps) came from the shift constraints, which timed the functional crossings as synchronous. They are now bounded like the functional mode's, since no chain crosses clocks. The 160 buffer flops behind the bank's constant ``rsp_data[103:99]`` and the unused APB bits were listed in the configuration after this run.
+The shift hold misses between ``clk`` and ``pclk`` (-267.7 ps) came from the shift constraints, which timed the functional crossings as synchronous. They are now bounded like the functional mode's, since no chain crosses clocks. The unused APB bits, the bank's constant ``rsp_data[103:99]`` and the end of the ``pclk`` chain at ``scan_out[91]`` were listed in the configuration, and the constant bank outputs are held at 0 in the functional and shift constraints. A rerun of the affected checks in ``build/signoff/saone_amo_fix`` then passed every item of structure, crossings, constrained and exceptions and every hold item of slack, and failed only on the seven pending rows that those fixes emptied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full run
+     - rerun
+   * - structure
+     - 4 of 6, constant outputs and unread inputs
+     - all items pass
+   * - crossings
+     - 7 of 9, 201 unlisted
+     - all items pass
+   * - slack, shift hold at SS
+     - -267.7 ps, 23 endpoints
+     - met
+   * - constrained
+     - 160 unconstrained buffer flops
+     - all items pass
+   * - exceptions
+     - 4 shift exceptions on no path
+     - all items pass
+   * - slack, func and bist setup at SS
+     - -48.9 ps, 9 endpoints
+     - -48.9 ps, 9 endpoints
+   * - worst hold, every mode and corner
+     - -267.7 ps
+     - 1.7 ps (func, FF)
+
+The DRC ran on 106 of the 529 windows. Flat timing across both levels and the scan shift through the chains were not run.
