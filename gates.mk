@@ -15,7 +15,7 @@ bist-netlist-selftest:
 	python3 tests/gates/run_bist_netlist.py $(GATES_ARGS) --selftest
 
 # Flat timing across the hierarchy
-# CORNER in a SPEF path stands for slow or fast. FLAT_OPTIONS takes
+# CORNER in a SPEF path stands for the corner short name, SS or FF. FLAT_OPTIONS takes
 # --no-parasitics and --ideal-clocks for layouts that are not routed yet.
 FLAT_TOP_NETLIST ?= build/signoff/saone_amo/layout/final.v
 FLAT_BANK_NETLIST ?= build/signoff/amo_bank/layout/final.v

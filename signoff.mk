@@ -2,6 +2,9 @@
 
 HANDOFF = build/handoff
 
+# The Python that has the klayout module
+PYTHON_EXE ?= python3
+
 .PHONY: signoff signoff-bank signoff-top signoff-scripts handoff
 
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own scripts
@@ -18,7 +21,7 @@ signoff-scripts: signoff-top
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory scan-shift-bank
 	$(MAKE) --no-print-directory bist-netlist GATES_TOP_NETLIST=build/saone_amo/6_final.odb GATES_BANK_NETLIST=$(BANK_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory flat-timing vt-share
+	$(MAKE) --no-print-directory flat-timing vt-share memory-pads
 
 # Collect the hand-off views of both levels
 handoff: bank top
@@ -48,3 +51,13 @@ vt-share:
 	VT_DB=build/saone_amo/6_final.odb VT_FLAVOUR=SL VT_LIMIT_PCT=25 openroad -no_init -exit tests/measure/vt_share.tcl
 	! VT_DB=$(BANK_BUILD)/6_final.odb VT_FLAVOUR=L VT_LIMIT_PCT=0 openroad -no_init -exit tests/measure/vt_share.tcl
 	@echo "vt-share: the count failed a 0% limit on LVT cells, as it must"
+
+# Place the top's memory pad markers
+# The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's
+# memory grid on the memories' M4 supply pins read as M4 width and spacing markers. Every such marker must lie
+# inside a memory's outline, and one placed outside must fail.
+.PHONY: memory-pads
+memory-pads:
+	$(PYTHON_EXE) tests/drc/memory_pads.py
+	! $(PYTHON_EXE) tests/drc/memory_pads.py --selftest
+	@echo "memory-pads: a marker outside every memory failed, as it must"

@@ -79,7 +79,7 @@ Pass-through bus
 Power
 -----
 
-The block's grid is complete from the M1 rails to the M9 straps, and M8 and M9 carry only power. Supply the block through the 41 bumps in ``flow/saone_amo/bumps.csv`` (net, layer, x and y in um), 25 on VDD and 16 on VSS, on a 25 um checkerboard on the M9 straps. Sign-off takes these bumps as ideal sources and checks the static drop from them to every cell against 3% (2.5% at the top and 0.5% in each bank), with 3 mW in each of the 24 SRAM macros. Any drop ahead of the bumps is outside that budget. The bump map follows the die. The committed map was written for the first placement's die, 224.64 um wide, so rewrite it with ``make top-bumps`` for the current die before you plan your bumps from it.
+The block's grid is complete from the M1 rails to the M9 straps, and M8 and M9 carry only power, as a mesh of 2 um straps at a 6 um pitch with VDD and VSS alternating. Supply the block through the 40 bumps in ``flow/saone_amo/bumps.csv`` (net, layer, x and y in um), 20 on VDD and 20 on VSS, each rail at a 50 um pitch and the two rails offset by 25 um. Each bump's pad is taken as 16 um across, landing on the two or three M9 straps of its net beneath it. Sign-off takes the points under these pads (``signoff/saone_amo.power.toml``) as ideal sources and checks the static drop from them to every cell against 3% (2.5% at the top and 0.5% in each bank), with 3 mW in each of the 24 SRAM macros. Any drop ahead of the bumps is outside that budget. The bump map follows the die, so rewrite it with ``make top-bumps``, and then the sources with ``make top-power-sources``, after the die changes.
 
 The block routes its signals on M1 to M7 over its whole area, so route nothing of your own across it.
 

@@ -580,6 +580,8 @@ The core clock enters at the middle of the south edge and runs up a trunk along 
 
 The spine's registers at the bank interface must be clocked within 30 ps of the bank's port registers, so the top's tree is balanced against the bank's own insertion delay from its ``clk`` pin, which the bank's timing view will carry. Sign-off checks the skew at the port registers.
 
+The south pass-through station is clocked about 130 ps before the mean of the other registers at the slow corner. Its inputs have a minimum delay of 0 against that mean. In the first routed top the station was clocked about 70 ps after the mean, its inputs missed hold by up to 143 ps at the slow corner after the tree, and the repair put up to seven buffers on each, which then missed setup by 49 ps. With the early clock the inputs meet hold unaided, and they keep 1000 - 550 - 30 - 130 = 290 ps for setup. The station's only fan-out is the north station, a die height away, whose hold needs a few buffers on some bits instead. The station's flops have a clock net of their own, whose subtree the tree builder makes, and its root buffer is then hung on the tree net that gives the offset (``STATION_CLOCK_EARLY``). Sign-off lists the station as registers clocked apart for pin timing.
+
 The memory clock pins are clocked about 40 ps before the registers that drive their inputs, at the slow corner (design review R1). Most of the macros' 50 ps hold time is then met by skew instead of by hold buffers on the 478 memory inputs of each bank. The memory inputs come straight from flops through the BIST mux and have hundreds of picoseconds of setup slack to pay for this, and the read path gains the offset. The offset shrinks at the fast corner, where hold is checked. In the routed bank the memories are clocked 40.7 to 45.2 ps early at the slow corner and 19.5 to 23.3 ps early at the fast corner. The memory clock pins are taken off the clock net before the tree is built, and each memory is then driven by its own BUFx12f hung from a trunk buffer on the root net, chosen so that the offset falls in that range.
 
 Power grid and IR drop
@@ -613,12 +615,14 @@ The specification's 3% static drop per rail (18.9 mV at 0.63 V) is shared as 0.5
      - 0.544 um at 10.8 um pitch
    * - top
      - M8
-     - 1.6 um at 25 um pitch
+     - 2.0 um at 6 um pitch, VDD and VSS alternating
    * - top
      - M9
-     - 1.6 um, one column under each column of bumps
+     - 2.0 um at 6 um pitch, VDD and VSS alternating
 
-Bumps sit on M9 on a 25 um checkerboard around the die centre, so each rail has a bump every 50 um in both directions. The checkerboard is centred on a VDD bump and keeps 8 um from the die edge, which leaves 25 VDD and 16 VSS bumps. The bumps are the power sources for sign-off. The sparser VSS rail is the one to watch at the top. Each bank draws 18 mW in its macros, about 29 mA. OpenROAD's own analysis of the placed bank gave 0.18% on VDD and 0.38% on VSS, an estimate and not a sign-off figure.
+The banks draw about 58 mW each and the spine about 15 mW, about 4.8 W/mm2 over the die, far above the 1.4 W/mm2 of the macros alone. M8 and M9 have about 0.4 ohm a square, so a strap under each column of bumps, as in the first routed top, dropped 7.8% on VDD and 17.1% on VSS. The mesh now covers a third of each layer with each net, which lowers the spreading resistance of each net about ten times. The straps stay at 2 um, the widest M8 and M9 line of the kit's rules, with the 1 um space that such lines need.
+
+Bumps sit on M9 at a 50 um pitch for each rail, VDD and VSS offset by 25 um in both directions, and keep 8 um from the die edge, which gives 20 bumps on each rail. Each bump's 16 um pad lands on the two or three M9 straps of its net beneath it, and each of those straps is fed at three points along the pad. The power grid stage writes these points, and ``make top-power-sources`` copies them into ``signoff/saone_amo.power.toml``, the sign-off configuration's power sources. The stage fails when the committed points differ from the grid.
 
 Sizes and figures
 -----------------

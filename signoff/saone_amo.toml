@@ -1,4 +1,5 @@
-include = "signoff/saone_amo.limits.toml"
+# The supplies' feed points under the bumps are generated with the top's power grid
+include = ["signoff/saone_amo.limits.toml", "signoff/saone_amo.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -99,27 +100,16 @@ reason = "scan_out[91] ends the chain of pclk flops, whose last is apb_prdata[0]
 # Scan ports outside shift
 # scan_en is held low in func and bist, so the chain ends carry no data there. They get a small outside
 # budget against clk, which keeps every path constrained.
+# South station clocked early
+# The pass-through inputs have a minimum delay of 0 against the mean arrival. The station's flops are clocked
+# about 150 ps before the other registers at the slow corner, which meets their hold without delay chains and
+# leaves them 270 ps of the 1 ns cycle for setup, and their only fan-out is the north station a die height away.
+[[timing.offset]]
+name = ["u_passthrough_south.*"]
+reason = "useful skew for the pass-through inputs, set by STATION_CLOCK_EARLY in the top's clock tree stage"
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-
-# Power sources
-# The bumps of flow/saone_amo/bumps.csv, each fed at its point on the M9 strap below it. Rewrite these
-# lists whenever make top-bumps rewrites the map.
-[power]
-sources.VDD = [
-  ["M9", 12.536, 38.128], ["M9", 12.536, 88.132], ["M9", 12.536, 138.132], ["M9", 12.536, 188.132],
-  ["M9", 62.536, 38.128], ["M9", 62.536, 88.132], ["M9", 62.536, 138.132], ["M9", 62.536, 188.132],
-  ["M9", 112.536, 38.128], ["M9", 112.536, 88.132], ["M9", 112.536, 138.132], ["M9", 112.536, 188.132],
-  ["M9", 162.536, 38.128], ["M9", 162.536, 88.132], ["M9", 162.536, 138.132], ["M9", 162.536, 188.132],
-  ["M9", 212.536, 38.128], ["M9", 212.536, 88.132], ["M9", 212.536, 138.132], ["M9", 212.536, 188.132],
-]
-sources.VSS = [
-  ["M9", 37.536, 13.128], ["M9", 37.536, 63.128], ["M9", 37.536, 113.132], ["M9", 37.536, 163.132],
-  ["M9", 37.536, 213.132], ["M9", 87.536, 13.128], ["M9", 87.536, 63.128], ["M9", 87.536, 113.132],
-  ["M9", 87.536, 163.132], ["M9", 87.536, 213.132], ["M9", 137.536, 13.128], ["M9", 137.536, 63.128],
-  ["M9", 137.536, 113.132], ["M9", 137.536, 163.132], ["M9", 137.536, 213.132], ["M9", 187.536, 13.128],
-  ["M9", 187.536, 63.128], ["M9", 187.536, 113.132], ["M9", 187.536, 163.132], ["M9", 187.536, 213.132],
-]

@@ -24,6 +24,15 @@ export BANK_CLOCK_WIRE_DELAY = 0.3
 export BANK_CLOCK_TOLERANCE = 5
 export BANK_CLOCK_TRIES = 8
 
+# South station clock, in ps at the slow corner
+# The station's flops are clocked this much before the mean of the other registers. The pass-through inputs
+# then meet hold without delay chains, and keep 1000 - 550 - 30 ps, less this offset, for setup.
+export STATION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export STATION_CLOCK_EARLY = 150
+
+# Clock pin slew at the slow corner that the tree buffers are upsized to meet, in ps
+export CLOCK_SLEW_TARGET = 65
+
 # Timing repair, in ps
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

@@ -11,6 +11,13 @@ detailed_placement
 # scan_en is released from its case analysis here, because the repair leaves a constant net unbuffered, and this
 # one reaches the SE and SI pins of every scan flop.
 unset_case_analysis [get_ports scan_en]
+
+# Buffer every port but the clocks
+# Each input then drives one buffer beside its pin, and each output is driven by one, so the logic behind a pin
+# sees the same load and drive wherever it is placed.
+buffer_ports -inputs -outputs
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -3,7 +3,7 @@
 source $::env(REPO_DIR)/flow/saone_amo/backend.tcl
 set ::clock_tree_built 1
 set corners {slow typical fast}
-load_corners $::env(TOP_BUILD)/5_2_route.odb $corners
+load_corners $::env(TOP_BUILD)/5_3_eco.odb $corners
 set block [ord::get_db_block]
 
 # Fill every free site of the rows

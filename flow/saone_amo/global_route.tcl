@@ -21,7 +21,7 @@ global_route \
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 puts "grt: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repairs"

@@ -11,7 +11,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Read the bump map
-# The bumps are the grid's sources. M9 straps run under every bump column, one net to a column.
 set bumps {}
 set file [open $::env(REPO_DIR)/flow/saone_amo/bumps.csv]
 gets $file
@@ -20,36 +19,36 @@ while {[gets $file line] >= 0} {
   lappend bumps [list $net $layer $x $y]
 }
 close $file
-set vdd_columns [lsort -real -unique [lmap bump $bumps {if {[lindex $bump 0] ne "VDD"} continue; lindex $bump 2}]]
-set vss_columns [lsort -real -unique [lmap bump $bumps {if {[lindex $bump 0] ne "VSS"} continue; lindex $bump 2}]]
-set m9_pitch [expr {[lindex $vdd_columns 1] - [lindex $vdd_columns 0]}]
-puts "saone_amo: [llength $bumps] bumps, M9 columns every $m9_pitch um for each net"
+puts "saone_amo: [llength $bumps] bumps"
 
 # Core grid
 # M1 and M2 follow the rows. M5 (spine only, since the banks block it) and M6 carry the current across to the
-# cells, and M7 to M9 form the mesh under the bumps. M8 and M9 carry nothing but power.
-set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set m9_width 1.6
-set m9_offset [expr {[lindex $vdd_columns 0] - $core_x}]
-set m9_spacing [expr {[lindex $vss_columns 0] - [lindex $vdd_columns 0] - $m9_width}]
+# cells, M7 carries it up between the signal tracks, and M8 and M9 form a fine mesh of alternating VDD and VSS
+# straps that carry nothing but power. The banks alone draw about 4.6 W/mm2, and M9 has about 0.4 ohm a
+# square, so the mesh covers a third of M8 and of M9 with each net. Straps stay at the deck's widest
+# M8 and M9 line of 2 um, with the 1 um space that such lines need.
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
-  -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M7 M8}
 
-# Space the V6 and V8 cuts apart, because pdngen's default arrays break the deck's via spacing there.
+# Space the V6 and V8 cuts apart, because pdngen's default arrays break the deck's via spacing there
+# Each crossing of the M7 to M9 straps takes at most 4 by 4 cuts, which carry its share of the current with
+# little drop and keep the GDS small.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 4 -max_columns 4
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # Bank grid
 # Each bank brings its supply as M5 straps, and the top's M6 straps cross them.
@@ -63,31 +62,54 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Check that every bump lands on an M9 strap of its own net
-set misses 0
-foreach bump $bumps {
-  lassign $bump net layer x y
-  set found 0
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
-      set xmin [ord::dbu_to_microns [$wire xMin]]
-      set xmax [ord::dbu_to_microns [$wire xMax]]
-      set ymin [ord::dbu_to_microns [$wire yMin]]
-      set ymax [ord::dbu_to_microns [$wire yMax]]
-      if {$x >= $xmin && $x <= $xmax && $y >= $ymin && $y <= $ymax} {
-        set found 1
+# Write the feed points of each bump
+# A bump's 16 um pad lands on every M9 strap of its net beneath it, so each such strap is fed at three points
+# along the pad. Sign-off reads these points as the supply's sources.
+set pad_half 8.0
+set lines {}
+foreach net {VDD VSS} {
+  set points {}
+  set strapless {}
+  foreach bump $bumps {
+    lassign $bump bump_net layer x y
+    if {$bump_net ne $net} continue
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
+        set xmin [ord::dbu_to_microns [$wire xMin]]
+        set xmax [ord::dbu_to_microns [$wire xMax]]
+        set ymin [ord::dbu_to_microns [$wire yMin]]
+        set ymax [ord::dbu_to_microns [$wire yMax]]
+        set centre [expr {($xmin + $xmax) / 2}]
+        if {abs($centre - $x) > $pad_half || $y < $ymin || $y > $ymax} continue
+        foreach offset [list [expr {-$pad_half / 2}] 0.0 [expr {$pad_half / 2}]] {
+          lappend points [format {["%s", %.3f, %.3f]} $layer $centre [expr {$y + $offset}]]
+        }
+        incr found
       }
     }
+    if {!$found} {
+      lappend strapless "$net ($x, $y)"
+    }
   }
-  if {!$found} {
-    puts "saone_amo: bump $net at ($x, $y) is on no $layer strap of $net"
-    incr misses
+  if {[llength $strapless]} {
+    error "pdn: bumps on no M9 strap of their net: [join $strapless {, }]"
   }
+  lappend lines "sources.$net = \["
+  set points [lsort -unique $points]
+  for {set index 0} {$index < [llength $points]} {incr index 3} {
+    lappend lines "  [join [lrange $points $index [expr {$index + 2}]] {, }],"
+  }
+  lappend lines "\]"
+  puts "saone_amo: [llength $points] feed points for $net"
 }
-if {$misses} {
-  error "pdn: $misses bumps off their straps, the bump map does not match this die"
-}
-puts "saone_amo: every bump lands on an M9 strap of its net"
+set file [open $::env(TOP_BUILD)/2_2_pdn_sources.toml w]
+puts $file "# Generated by flow/saone_amo/pdn.tcl from flow/saone_amo/bumps.csv and the top's power grid."
+puts $file "# Copy it over signoff/saone_amo.power.toml with make top-power-sources after either changes."
+puts $file ""
+puts $file "\[power\]"
+puts $file [join $lines "\n"]
+close $file
 
 write_db $::env(TOP_BUILD)/2_2_pdn.odb

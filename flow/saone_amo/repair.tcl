@@ -19,6 +19,29 @@ foreach corner $corners {
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 
+# Upsize the clock buffers that leave a slow edge
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner, about 80 ps at the slow one, and the
+# tree builder keeps no such limit. A tree buffer whose load sees more than CLOCK_SLEW_TARGET at the slow corner
+# takes the next larger buffer of the tree's list, in two rounds.
+set tree_buffers $::env(CTS_BUF_LIST)
+foreach round {1 2} {
+  sta::worst_slack_cmd max
+  set upsized {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(CLOCK_SLEW_TARGET)} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set size [lsearch $tree_buffers [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $tree_buffers] - 1 || $inst in $upsized} continue
+      $inst swapMaster [[ord::get_db] findMaster [lindex $tree_buffers [expr {$size + 1}]]]
+      lappend upsized $inst
+    }
+  }
+  estimate_parasitics -placement
+  puts "repair: round $round upsized [llength $upsized] clock buffers"
+}
+
 # Repair setup, then hold at both corners
 # The scan enable is left free so that the shift paths get hold repair too.
 set cells_before [llength [$block getInsts]]

@@ -55,9 +55,10 @@ $(TOP_BUILD)/4_1_cts.hash: $(TOP_BUILD)/3_3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_
 $(TOP_BUILD)/4_2_repair.hash: $(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/repair.tcl $(TOP_BACKEND)
 $(TOP_BUILD)/5_1_grt.hash: $(TOP_BUILD)/4_2_repair.odb $(TOP_FLOW)/global_route.tcl $(TOP_BACKEND)
 $(TOP_BUILD)/5_2_route.hash: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl $(TOP_BACKEND)
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/final.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/5_3_eco.hash: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/eco.tcl $(TOP_BACKEND)
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_BACKEND)
 $(TOP_BUILD)/6_final_gds.hash: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/config.mk $(TOP_BANK_VIEWS)
-$(TOP_BUILD)/6_final_gds.hash: TOP_OUTSIDE_GDS = $(TOP_BANK_GDS)
+$(TOP_BUILD)/6_final_gds.hash: private TOP_OUTSIDE_GDS = $(TOP_BANK_GDS)
 $(TOP_BUILD)/reports/3_timing_%.hash: $(TOP_BUILD)/3_3_place.odb $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/backend.tcl flow/constraints/saone_amo_%.sdc \
   $(TOP_COMMON)
 $(TOP_BUILD)/reports/6_timing_%.hash: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/timing.tcl flow/constraints/saone_amo_%.sdc \
@@ -99,6 +100,10 @@ $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.hash
 
 $(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_2_pdn.hash
 	$(call top_stage,pdn,2_2_pdn)
+	@grep -E "^saone_amo: " $(TOP_BUILD)/logs/2_2_pdn.log
+	@cmp -s $(TOP_BUILD)/2_2_pdn_sources.toml signoff/saone_amo.power.toml || \
+	  { echo "saone_amo: the grid's feed points differ from signoff/saone_amo.power.toml; run make top-power-sources"; \
+	    rm $@; exit 1; }
 
 $(TOP_BUILD)/2_3_pins.odb: $(TOP_BUILD)/2_3_pins.hash
 	$(call top_stage,pins,2_3_pins)
@@ -140,6 +145,11 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.hash
 	$(call top_stage,detail_route,5_2_route)
 	@grep -E "^(drt|saone_amo): " $(TOP_BUILD)/logs/5_2_route.log
 
+# ECO on the routed top: repairs on its extraction, then incremental routing
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.hash
+	$(call top_stage,eco,5_3_eco)
+	@grep -E "^(eco|saone_amo): " $(TOP_BUILD)/logs/5_3_eco.log
+
 # Fill, final netlist and DEF
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.hash
 	$(call top_stage,final,6_final)
@@ -179,7 +189,7 @@ top-image: $(TOP_BUILD)/3_3_place.png
 
 top-cts: $(TOP_BUILD)/4_2_repair.odb
 
-top-route: $(TOP_BUILD)/5_2_route.odb
+top-route: $(TOP_BUILD)/5_3_eco.odb
 
 top-final: $(TOP_BUILD)/6_final.gds top-final-timing $(TOP_BUILD)/6_final.png
 
@@ -213,6 +223,13 @@ check-floorplan-top-selftest: $(TOP_BUILD)/3_3_place.odb flow/scripts/check_floo
 	  CHECK_DB=$(abspath $<) | grep -E "^(PASS|FAIL|check)"; then \
 	  echo "check-floorplan-top-selftest: FAIL, the faulty settings passed"; exit 1; fi
 	@echo "check-floorplan-top-selftest: PASS, the check failed on both faulty inputs"
+
+# Sign-off's feed points follow the bumps and the grid
+.PHONY: top-power-sources
+top-power-sources:
+	rm -f $(TOP_BUILD)/2_2_pdn.odb
+	-$(MAKE) --no-print-directory $(TOP_BUILD)/2_2_pdn.odb
+	cp $(TOP_BUILD)/2_2_pdn_sources.toml signoff/saone_amo.power.toml
 
 # Bump map
 # The committed bump map follows the die. Rewrite it after the die changes, since pdn.tcl refuses bumps that miss

@@ -23,6 +23,9 @@ while [ $# -gt 0 ]; do
   shift
 done
 
+# Sign-off writes each corner's extraction under its short name
+declare -A spef_name=([slow]=SS [fast]=FF [typical]=TT)
+
 # Sessions: label, mode, corner and constraints
 sessions=""
 for mode in func bist shift; do
@@ -76,7 +79,7 @@ session() {
   local log=$out/logs/$name.log
   FLAT_LABEL=$label FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_SDC=$sdc \
     FLAT_TOP_NETLIST=$top_netlist FLAT_BANK_NETLIST=$bank_netlist \
-    FLAT_TOP_SPEF=${top_spef//CORNER/$corner} FLAT_BANK_SPEF=${bank_spef//CORNER/$corner} \
+    FLAT_TOP_SPEF=${top_spef//CORNER/${spef_name[$corner]}} FLAT_BANK_SPEF=${bank_spef//CORNER/${spef_name[$corner]}} \
     FLAT_RESULT=$out/results/$name.txt FLAT_REPORTS=$out/reports/$name \
     timeout 3600 sta -no_init -no_splash -exit tests/flat/flat_timing.tcl > "$log" 2>&1
   if [ ! -s "$out/results/$name.txt" ]; then
