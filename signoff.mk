@@ -19,7 +19,7 @@ signoff-top: signoff-bank top
 
 signoff-scripts: signoff-top
 	tests/xcheck/run.sh
-	$(MAKE) --no-print-directory scan-shift-bank
+	$(MAKE) --no-print-directory scan-shift-bank scan-shift-top
 	$(MAKE) --no-print-directory bist-netlist GATES_TOP_NETLIST=build/saone_amo/6_final.odb GATES_BANK_NETLIST=$(BANK_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory flat-timing vt-share memory-pads
 
@@ -61,3 +61,21 @@ memory-pads:
 	$(PYTHON_EXE) tests/drc/memory_pads.py
 	! $(PYTHON_EXE) tests/drc/memory_pads.py --selftest
 	@echo "memory-pads: a marker outside every memory failed, as it must"
+
+# Shift every chain of the assembled final netlists
+# The four banks' 16 chains each take scan ports 0 to 63 in bank order, and the spine's chains follow from 64.
+SCAN_TOP_OUT = build/scan/saone_amo
+SCAN_BANK_CHAINS = $(BANK_BUILD)/3_scan_chains.rpt
+SCAN_TOP_ARGS = --top saone_amo --netlist $(SCAN_TOP_OUT)/amo_bank.v --netlist $(SCAN_TOP_OUT)/saone_amo.v \
+  --chains build/saone_amo/reports/3_scan_chains.rpt \
+  $(foreach offset,0 16 32 48,--chains $(offset)=$(SCAN_BANK_CHAINS))
+
+.PHONY: scan-shift-top
+scan-shift-top:
+	@mkdir -p $(SCAN_TOP_OUT)
+	SCAN_DB=$(BANK_BUILD)/6_final.odb SCAN_NETLIST=$(SCAN_TOP_OUT)/amo_bank.v \
+	  openroad -no_init -exit tests/scan/write_netlist.tcl > $(SCAN_TOP_OUT)/amo_bank_netlist.log 2>&1
+	SCAN_DB=build/saone_amo/6_final.odb SCAN_NETLIST=$(SCAN_TOP_OUT)/saone_amo.v \
+	  openroad -no_init -exit tests/scan/write_netlist.tcl > $(SCAN_TOP_OUT)/saone_amo_netlist.log 2>&1
+	python3 tests/scan/scan_shift.py $(SCAN_TOP_ARGS) --out $(SCAN_TOP_OUT)/shift
+	python3 tests/scan/scan_shift.py $(SCAN_TOP_ARGS) --out $(SCAN_TOP_OUT)/selftest --break-chain 70

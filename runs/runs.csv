@@ -17,3 +17,8 @@ saone_amo_04_route_signoff,top,final,-28.3,-60.5,-3.6,0,0,41135,4a045e0,2026-12-
 saone_amo_04_route_signoff,top,route,-44.3,-154.4,1.7,0,0,41135,uncommitted,2026-12-24,extracted func at SS with fast hold; 9 pass-through inputs over their hold buffers; detailed routing 5047 s on 6 threads
 saone_amo_04_route_signoff,top,signoff,-48.9,,-267.7,,772,41135,uncommitted,2026-12-24,SIGNOFF FAIL: 20 passed; ir 17.1% VSS; drc markers all inside the banks; shift hold from the old shift SDC; clock slew 88.8 ps
 saone_amo_04_route_signoff,top,signoff_rerun,-48.9,,1.7,,,41135,uncommitted,2026-12-24,structure crossings constrained exceptions and hold pass after the configuration and SDC fixes; only emptied pending rows fail there
+saone_amo_05_grid_station_eco,top,cts,12.4,0.0,9.7,,,,26cf1e7,2026-12-24,south station 121 ps early; 4209 hold buffers; banks within -8.2 to +13.0 ps at SS
+saone_amo_05_grid_station_eco,top,global_route,9.9,0.0,1.2,0,,,26cf1e7,2026-12-24,no overflow; 908 cells added by the repairs
+saone_amo_05_grid_station_eco,top,final,-4.7,-4.8,2.1,0,0,,26cf1e7,2026-12-24,flow extraction before the ECO; detailed routing 3749 s on 10 threads
+saone_amo_05_grid_station_eco,top,signoff,-4.7,,0.9,,772,,26cf1e7,2026-12-24,before the ECO; 24 passed; IR 2.40% VDD 1.59% VSS; slew 10 pins at SS; drc markers are memory grid pads
+saone_amo_05_grid_station_eco,top,eco,2.9,0.0,3.8,0,0,,26cf1e7,2026-12-24,flow extraction after the ECO stage; every wire rerouted; 5 pins over the slew limit

@@ -56,10 +56,11 @@ netlist_of() {
     echo "$path"
     return
   fi
-  local target=$out/netlists/$(basename "${path%.odb}").v
+  # Name it after its folder too, since both levels' databases are 6_final.odb
+  local target=$out/netlists/$(basename "$(dirname "$path")")_$(basename "${path%.odb}").v
   rm -f "$target"
   NETLIST_DB=$path NETLIST_FILE=$target openroad -no_init -no_splash -exit \
-    tests/gates/write_netlist.tcl > "$out/logs/$(basename "${path%.odb}")_netlist.log" 2>&1
+    tests/gates/write_netlist.tcl > "${target%.v}_netlist.log" 2>&1
   echo "$target"
 }
 top_netlist=$(netlist_of "$top_netlist")

@@ -56,7 +56,9 @@ def netlist_of(path, out, log_folder):
         fail(f"{path} does not exist")
     if not path.endswith(".odb"):
         return path
-    name = os.path.splitext(os.path.basename(path))[0]
+    # Name it after its folder too, since both levels' databases are 6_final.odb
+    folder = os.path.basename(os.path.dirname(os.path.abspath(path)))
+    name = f"{folder}_{os.path.splitext(os.path.basename(path))[0]}"
     target = os.path.join(out, "netlists", f"{name}.v")
     os.makedirs(os.path.dirname(target), exist_ok=True)
     print(f"gates: writing the netlist of {path}")
