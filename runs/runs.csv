@@ -22,3 +22,4 @@ saone_amo_05_grid_station_eco,top,global_route,9.9,0.0,1.2,0,,,26cf1e7,2026-12-2
 saone_amo_05_grid_station_eco,top,final,-4.7,-4.8,2.1,0,0,,26cf1e7,2026-12-24,flow extraction before the ECO; detailed routing 3749 s on 10 threads
 saone_amo_05_grid_station_eco,top,signoff,-4.7,,0.9,,772,,26cf1e7,2026-12-24,before the ECO; 24 passed; IR 2.40% VDD 1.59% VSS; slew 10 pins at SS; drc markers are memory grid pads
 saone_amo_05_grid_station_eco,top,eco,2.9,0.0,3.8,0,0,,26cf1e7,2026-12-24,flow extraction after the ECO stage; every wire rerouted; 5 pins over the slew limit
+saone_amo_05_grid_station_eco,top,signoff_eco,2.9,,5.9,,772,,2a0ac75,2026-12-24,after the ECO; 26 passed; only electrical (5 slew pins) and the drc tool rows open; recorded

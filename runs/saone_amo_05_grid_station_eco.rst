@@ -89,7 +89,7 @@ Five pins stay over the 320 ps slew limit on the flow's extraction, worst 364.9 
 What failed or went unchecked
 -----------------------------
 
-Sign-off has not run in full on the layout after the ECO stage, and flat timing and the netlist BIST were not repeated on it.
+Sign-off then ran in full on the layout after the ECO stage and recorded its figures in ``runs/signoff.csv``: 26 checks passed, setup +2.9 ps at SS, hold +5.9 ps, IR 2.40%, clock slew 45.7 ps, port register skew 48.8 ps. It failed electrical on the five slew pins above and drc on the memory pad markers, and its record check asked for the emptied pending rows to be removed. Flat timing and the netlist BIST were not repeated on that layout.
 
 A first ECO round unrouted only the 48 nets whose pins had changed. With no global routes in the routed database, the incremental global route guided every net, the detailed router routed each one again beside its old wires, and it stopped with 1.4 million violations, a connectivity error on ``hif_n_data[91]`` and a crash. The stage now destroys every signal and clock wire and routes the repaired top afresh.
 

@@ -8,17 +8,17 @@ The routed top level (run saone_amo_05, commit 26cf1e7, after the ECO stage): th
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads (run saone_amo_05). Its last full `signoff` run (on the layout before the ECO stage) passed 24 checks and failed slack (-4.7 ps setup at SS), electrical (10 pins over the 320 ps slew limit) and drc. The scripted ECO stage then brought the flow's own extraction to +2.9 ps setup at SS and +3.8 ps hold at FF, with 5 pins still over the slew limit (worst 364.9 ps), and sign-off has not yet run on that layout. The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command, listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. Flat timing across both levels and the netlist BIST of the assembled routed netlists pass on the layout before the ECO, and the scan shift passes through all 92 chains of the layout after it. `signoff/pending` lists each miss. The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads (run saone_amo_05). Its full `signoff` run after the scripted ECO stage passes 26 checks, setup (+2.9 ps at SS) and hold (+5.9 ps) included, and fails only electrical, with 5 pins over the 320 ps slew limit (worst 364.9 ps), and drc. The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command, listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. Flat timing across both levels and the netlist BIST of the assembled routed netlists pass on the layout before the ECO, and the scan shift passes through all 92 chains of the layout after it. `signoff/pending` lists each miss. The RTL is frozen at commit 286ddfb.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | amo_bank_06 | 6c55bed |
-| top sign-off | SIGNOFF PASS | FAIL before the ECO: 24 passed; slack, electrical and drc fail | saone_amo_05 | 26cf1e7 |
-| top setup and hold, every mode | no negative slack | after the ECO, flow extraction: setup +2.9 ps at SS, hold +3.8 ps at FF; sign-off before the ECO: setup -4.7 ps, hold +0.9 ps | saone_amo_05 | 26cf1e7 |
+| top sign-off | SIGNOFF PASS | FAIL after the ECO: 26 passed; electrical (5 slew pins) and drc (tool fault) open | saone_amo_05 | 26cf1e7 |
+| top setup and hold, every mode | no negative slack | sign-off after the ECO: setup +2.9 ps at SS, hold +5.9 ps | saone_amo_05 | 26cf1e7 |
 | flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +5.3 ps at FF, on the layout before the ECO | flat-timing | 26cf1e7 |
-| static IR drop | 0.5% bank, 2.5% top | bank 0.43%; top 2.40% VDD, 1.59% VSS | amo_bank_06, saone_amo_05 | 6c55bed, 26cf1e7 |
-| clock pin slew at TT | at most 60 ps | bank within the limit; top 43.1 ps | amo_bank_06, saone_amo_05 | 6c55bed, 26cf1e7 |
-| port registers against the mean | within 50 ps | bank 9.6 ps; top 48.1 ps at SS | amo_bank_06, saone_amo_05 | 6c55bed, 26cf1e7 |
+| static IR drop | 0.5% bank, 2.5% top | bank 0.43%; top 2.40% VDD, 1.59% VSS (after the ECO, 2.40% VDD) | amo_bank_06, saone_amo_05 | 6c55bed, 26cf1e7 |
+| clock pin slew at TT | at most 60 ps | bank within the limit; top 45.7 ps | amo_bank_06, saone_amo_05 | 6c55bed, 26cf1e7 |
+| port registers against the mean | within 50 ps | bank 9.6 ps; top 48.8 ps at SS | amo_bank_06, saone_amo_05 | 6c55bed, 26cf1e7 |
 | spine registers against the bank's port registers | within 30 ps | -8.2 to +13.0 ps at SS, +2.1 to +24.7 ps at FF, placement parasitics | saone_amo_05 | 26cf1e7 |
 | atomics per cycle | at least 1.0 | 1.000 | bench `workload` | 29bf364 |
 | atomic latency | at most 12 cycles | 10 | bench `workload` | 29bf364 |
@@ -40,7 +40,7 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 Known weaknesses:
 
 - One mutant survives at the top: with `replay_wait` stuck low in the bank, a completion held behind a walk and the requests after it are answered about two cycles earlier, with the same data, order and wakes. The specification fixes no timing there, so no test of the ports can catch it.
-- The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top IR drop 2.40% of 2.5% on VDD, and top port register skew 48.1 ps of 50 ps at SS.
+- The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top IR drop 2.40% of 2.5% on VDD, and top port register skew 48.8 ps of 50 ps at SS.
 - About 3,000 hold buffers sit on the scan inputs of the spine's response and wake buffers, because the spine's chains are stitched by location across differently gated clock branches.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds.
 - The Murphi pipeline model covers fetch-add and arrivals; swap, compare-swap and setup run only behind a switch that does not finish within five minutes.
