@@ -27,9 +27,55 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Buffer the routed nets near the slew limit
+# repair_design leaves a few routed nets over the Liberty limit of 320 ps, because its own estimate of
+# the wire is shorter than the route (an SDFHx1 output at the south station, the INVx2 drivers of the
+# broadcast to the four banks). Each net with a pin within 30 ps of the limit gets a BUFx6f beside its
+# driver that takes over all of its loads. Nets whose driver is already a buffer or inverter of that
+# strength are left to repair_design.
+global_route -start_incremental
+set_max_transition 290 [current_design]
+set report $::env(TOP_BUILD)/reports/5_3_eco_slew.rpt
+report_check_types -max_slew -violators > $report
+set_max_transition 320 [current_design]
+set file [open $report]
+set slow_nets [dict create]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-} $line -> pin_name]} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {[regexp {^(BUF|INV)x([0-9]+)} [[[$driver getInst] getMaster] getName] -> kind strength] && $strength >= 6} continue
+  dict set slow_nets [$net getName] $net
+}
+close $file
+
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set index 0
+dict for {name net} $slow_nets {
+  set driver [[$net getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_slew_buffer_$index"]
+  set buffered [odb::dbNet_create $block "eco_slew_net_$index"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "eco: $name buffered after [$driver getName] ([[$driver getMaster] getName])"
+  incr index
+}
+global_connect
+
 # Repair slew, setup and hold on the extracted wires
 # The scan enable is left free, as in the earlier repairs, so that shift paths keep their hold.
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
