@@ -40,7 +40,8 @@ $(TOP_BUILD)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "saone_amo: inputs of $* changed"; fi
 
 # Keep the timing reports' stamps, which make would otherwise delete as intermediate files
-.PRECIOUS: $(TOP_BUILD)/reports/%.hash
+# The pattern must be the one of the rule that writes them.
+.PRECIOUS: $(TOP_BUILD)/%.hash
 
 $(TOP_BUILD)/bank/amo_bank.hash: $(TOP_ABSTRACT_INPUTS)
 $(TOP_BUILD)/1_synth.hash: $(shell python3 $(TOP_FLOW)/spine_files.py rtl) $(TOP_FLOW)/spine_files.py $(TOP_COMMON)
