@@ -13,7 +13,7 @@ proc finish {verdict detail} {
   set handle [open $result_file w]
   puts $handle [list $label $corner $verdict $detail]
   close $handle
-  if {[llength $detail] == 6} {
+  if {[llength $detail] == 7} {
     puts "flat $label $corner: $verdict"
   } else {
     puts "flat $label $corner: $verdict, $detail"
@@ -168,6 +168,85 @@ foreach bank $banks {
   report_checks -through $outputs -path_delay max -digits 1 > $report_folder/${bank}_out_setup.rpt
 }
 
+# Clock arrival at the bank interface
+# In the functional mode, the mean arrival at each bank's port registers is held to FLAT_INTERFACE_LIMIT_PS of
+# the mean over the spine's registers at the bank pins. Scan and clock pins are left out, as in the tree's own
+# report, and clock gates are no port registers.
+proc clock_pins_of {pins inside} {
+  set clock_pins {}
+  foreach pin $pins {
+    set name [get_full_name [$pin instance]]
+    if {[string match u_bank* $name] != $inside} continue
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin ne "" && ![string match ICG* [get_property [$pin instance] ref_name]]} {
+      lappend clock_pins $name/CLK
+    }
+  }
+  return [lsort -unique $clock_pins]
+}
+
+proc mean_arrival {names} {
+  set total 0.0
+  foreach name $names {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        lappend times [sta::time_sta_ui [[$paths next] arrival]]
+      }
+      $paths finish
+    }
+    if {![llength $times]} {
+      finish FAIL "no clock arrival at $name"
+    }
+    set total [expr {$total + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+set interface none
+if {$mode eq "func"} {
+  set interface {}
+  set limit $::env(FLAT_INTERFACE_LIMIT_PS)
+  set spine_pins {}
+  set bank_pins [dict create]
+  foreach bank $banks {
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -quiet $bank/*] {
+      if {[regexp {/(clk|scan_)} [get_full_name $pin]]} continue
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+    set sources [get_fanin -to $inputs -startpoints_only -flat]
+    set loads [get_fanout -from $outputs -endpoints_only -flat]
+    lappend spine_pins {*}[clock_pins_of [concat $sources $loads] 0]
+    set sources [get_fanin -to $outputs -startpoints_only -flat]
+    set loads [get_fanout -from $inputs -endpoints_only -flat]
+    dict set bank_pins $bank [lsearch -all -inline -glob [clock_pins_of [concat $sources $loads] 1] $bank/*]
+  }
+  set spine_pins [lsort -unique $spine_pins]
+  if {![llength $spine_pins]} {
+    finish FAIL "no spine register at the bank pins"
+  }
+  set spine_mean [mean_arrival $spine_pins]
+  puts [format "flat %s %s: %d spine registers at the bank pins, mean clock arrival %.1f ps" $label $corner \
+    [llength $spine_pins] $spine_mean]
+  foreach bank $banks {
+    set pins [dict get $bank_pins $bank]
+    if {![llength $pins]} {
+      finish FAIL "no port register found in $bank"
+    }
+    set offset [expr {[mean_arrival $pins] - $spine_mean}]
+    puts [format "flat %s %s: %s %d port registers, %.1f ps from the spine's" $label $corner $bank [llength $pins] $offset]
+    lappend interface [list $bank [format %.1f $offset] [expr {abs($offset) <= $limit ? "within" : "over"}]]
+  }
+}
+
 # Judge every slack
 set negative 0
 foreach value [list $setup_wns $hold_wns] {
@@ -185,5 +264,10 @@ foreach row $boundary {
     }
   }
 }
-set detail [list $setup_wns $setup_tns $hold_wns $hold_tns $boundary $conditions]
+foreach row $interface {
+  if {[lindex $row 2] eq "over"} {
+    set negative 1
+  }
+}
+set detail [list $setup_wns $setup_tns $hold_wns $hold_tns $boundary $conditions $interface]
 finish [expr {$negative ? "FAIL" : "PASS"}] $detail

@@ -10,6 +10,7 @@ top_spef=${FLAT_TOP_SPEF:-build/signoff/saone_amo/parasitics/CORNER.spef}
 bank_spef=${FLAT_BANK_SPEF:-build/signoff/amo_bank/parasitics/CORNER.spef}
 out=${FLAT_OUT:-build/flat}
 threads=${THREADS:-4}
+interface_limit=30
 clocks=propagated
 selftest=0
 
@@ -30,11 +31,12 @@ declare -A spef_name=([slow]=SS [fast]=FF [typical]=TT)
 sessions=""
 for mode in func bist shift; do
   for corner in slow fast; do
-    sessions="$sessions $mode:$mode:$corner:flow/constraints/saone_amo_$mode.sdc"
+    sessions="$sessions $mode:$mode:$corner:flow/constraints/saone_amo_$mode.sdc:$interface_limit"
   done
 done
 
 # Cut the core clock period to 300 ps for the self-test, which must then fail on setup where 1000 ps passes
+# It also holds the bank interface to 1 ps, which the functional session at 1000 ps must then fail.
 if [ "$selftest" -eq 1 ]; then
   out=$out/selftest
   mkdir -p "$out"
@@ -43,7 +45,9 @@ if [ "$selftest" -eq 1 ]; then
     echo "flat: self-test could not cut the period in saone_amo_func.sdc"
     exit 1
   fi
-  sessions="func:func:slow:flow/constraints/saone_amo_func.sdc func_300ps:func:slow:$out/saone_amo_func_300ps.sdc"
+  sessions="func:func:slow:flow/constraints/saone_amo_func.sdc:$interface_limit"
+  sessions="$sessions func_300ps:func:slow:$out/saone_amo_func_300ps.sdc:$interface_limit"
+  sessions="$sessions func_1ps:func:slow:flow/constraints/saone_amo_func.sdc:1"
 fi
 rm -rf "$out/results" "$out/logs" "$out/reports"
 mkdir -p "$out/results" "$out/logs" "$out/netlists"
@@ -75,10 +79,10 @@ fi
 
 # Time one mode at one corner in its own session
 session() {
-  local label=$1 mode=$2 corner=$3 sdc=$4
+  local label=$1 mode=$2 corner=$3 sdc=$4 limit=$5
   local name=${label}_${corner}
   local log=$out/logs/$name.log
-  FLAT_LABEL=$label FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_SDC=$sdc \
+  FLAT_LABEL=$label FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_SDC=$sdc FLAT_INTERFACE_LIMIT_PS=$limit \
     FLAT_TOP_NETLIST=$top_netlist FLAT_BANK_NETLIST=$bank_netlist \
     FLAT_TOP_SPEF=${top_spef//CORNER/${spef_name[$corner]}} FLAT_BANK_SPEF=${bank_spef//CORNER/${spef_name[$corner]}} \
     FLAT_RESULT=$out/results/$name.txt FLAT_REPORTS=$out/reports/$name \
@@ -96,23 +100,23 @@ session() {
 
 start=$(date +%s)
 for entry in $sessions; do
-  IFS=: read -r label mode corner sdc <<< "$entry"
+  IFS=: read -r label mode corner sdc limit <<< "$entry"
   while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
     wait -n
   done
   echo "flat: $label $corner starts"
-  session "$label" "$mode" "$corner" "$sdc" &
+  session "$label" "$mode" "$corner" "$sdc" "$limit" &
 done
 wait
 echo "flat: sessions took $(( $(date +%s) - start )) s"
 
 # Print the tables and the verdict
-python3 - "$out/results" "$selftest" <<'TABLE'
+python3 - "$out/results" "$selftest" "$interface_limit" <<'TABLE'
 import glob
 import os
 import sys
 
-folder, selftest = sys.argv[1], sys.argv[2] == "1"
+folder, selftest, interface_limit = sys.argv[1], sys.argv[2] == "1", sys.argv[3]
 
 
 def tcl_list(text):
@@ -142,21 +146,26 @@ def number(text):
     return f"{float(text):9.1f}" if text not in ("", "INF", "-INF") else f"{text:>9}"
 
 
-rows, boundaries, failures, notes = [], {}, [], set()
+rows, boundaries, interfaces, failures, notes = [], {}, [], [], set()
 order = {"func": 0, "bist": 1, "shift": 2, "slow": 0, "fast": 1}
 paths = glob.glob(os.path.join(folder, "*.txt"))
 for path in sorted(paths, key=lambda name: [order.get(part, 9) for part in os.path.basename(name)[:-4].split("_")]):
     mode, corner, verdict, detail = tcl_list(open(path).read().strip())
     figures = tcl_list(detail)
-    if len(figures) != 6 or not figures[0].lstrip("-").replace(".", "", 1).isdigit():
+    if len(figures) != 7 or not figures[0].lstrip("-").replace(".", "", 1).isdigit():
         failures.append(f"{mode} {corner}: {detail}")
         rows.append((mode, corner, "", "", "", "", verdict))
         continue
-    setup_wns, setup_tns, hold_wns, hold_tns, banks, note = figures
+    setup_wns, setup_tns, hold_wns, hold_tns, banks, note, interface = figures
     notes.add(note)
     rows.append((mode, corner, setup_wns, setup_tns, hold_wns, hold_tns, verdict))
+    offsets = [] if interface == "none" else [tcl_list(row) for row in tcl_list(interface)]
+    for name, offset, judged in offsets:
+        interfaces.append((mode, corner, name, float(offset), judged))
     if verdict != "PASS":
-        failures.append(f"{mode} {corner}: negative slack")
+        over = [name for name, _, judged in offsets if judged == "over"]
+        failures.append(f"{mode} {corner}: " + (f"bank interface over the limit at {', '.join(over)}" if over
+                                                 else "negative slack"))
     for bank in tcl_list(banks):
         name, *slacks = tcl_list(bank)
         worst = boundaries.setdefault((name, corner), [None] * 4)
@@ -174,6 +183,12 @@ if boundaries:
     print("bank     corner  setup in  setup out   hold in  hold out   (worst over the modes, ps)")
     for (name, corner), worst in sorted(boundaries.items(), key=lambda item: (item[0][0], order[item[0][1]])):
         print(f"{name:8} {corner:6} " + " ".join(f"{value:9.1f}" for value, _ in worst))
+if interfaces:
+    print()
+    print(f"bank     corner  port registers from the spine's (mean clock arrival, ps, limit {interface_limit})")
+    for mode, corner, name, offset, judged in interfaces:
+        if mode == "func":
+            print(f"{name:8} {corner:6} {offset:9.1f}  {judged}")
 for note in sorted(notes):
     print(f"note: {note}")
 for failure in failures:
@@ -184,9 +199,17 @@ if selftest:
         print("flat: self-test FAIL, the inputs do not pass setup at 1000 ps, so the cut period proves nothing")
         sys.exit(1)
     caught = setup.get("func_300ps") is not None and setup["func_300ps"] < 0
-    print("flat: self-test PASS, setup passed at 1000 ps and failed at 300 ps" if caught
+    print("flat: self-test, setup passed at 1000 ps and failed at 300 ps" if caught
           else "flat: self-test FAIL, the 300 ps clock was not caught")
-    sys.exit(0 if caught else 1)
+    verdicts = {row[0]: row[-1] for row in rows}
+    judged = {mode: [entry[4] for entry in interfaces if entry[0] == mode] for mode in ("func", "func_1ps")}
+    interface_caught = (verdicts.get("func") == "PASS" and verdicts.get("func_1ps") == "FAIL"
+                        and "over" in judged["func_1ps"] and "over" not in judged["func"])
+    print("flat: self-test, the bank interface passed at 30 ps and failed at 1 ps" if interface_caught
+          else "flat: self-test FAIL, the 1 ps interface limit was not caught")
+    passed = caught and interface_caught
+    print("flat: self-test PASS" if passed else "flat: self-test FAIL")
+    sys.exit(0 if passed else 1)
 caveat = ", not a sign-off figure" if any("not a sign-off" in note for note in notes) else ""
 print(f"flat: {'FAIL' if failures else 'PASS'}, {len(rows)} mode and corner sessions{caveat}")
 sys.exit(1 if failures else 0)
