@@ -21,7 +21,7 @@ signoff-scripts: signoff-top
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory scan-shift-bank scan-shift-top
 	$(MAKE) --no-print-directory bist-netlist GATES_TOP_NETLIST=build/saone_amo/6_final.odb GATES_BANK_NETLIST=$(BANK_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory flat-timing vt-share memory-pads
+	$(MAKE) --no-print-directory flat-timing vt-share memory-pads read-paths
 
 # Collect the hand-off views of both levels
 handoff: bank top
@@ -51,6 +51,22 @@ vt-share:
 	VT_DB=build/saone_amo/6_final.odb VT_FLAVOUR=SL VT_LIMIT_PCT=25 openroad -no_init -exit tests/measure/vt_share.tcl
 	! VT_DB=$(BANK_BUILD)/6_final.odb VT_FLAVOUR=L VT_LIMIT_PCT=0 openroad -no_init -exit tests/measure/vt_share.tcl
 	@echo "vt-share: the count failed a 0% limit on LVT cells, as it must"
+
+# Trace every memory's read data to its first flops in the signed-off bank
+# No cell in series may take an input from the BIST controller or the scan enable. The self-test counts the
+# 64-bit unit's result register, which feeds the forward on every read path, as test logic, and must fail.
+READ_PATHS = READ_NETLIST=build/signoff/amo_bank/layout/final.v READ_SPEF=build/signoff/amo_bank/parasitics/SS.spef \
+  READ_SDC=flow/constraints/amo_bank.sdc
+
+.PHONY: read-paths
+read-paths:
+	@mkdir -p build/read_paths
+	$(READ_PATHS) READ_TEST_PATTERN='^u_bist\.' READ_REPORT=build/read_paths/read_paths.rpt \
+	  sta -no_init -no_splash -exit tests/measure/read_paths.tcl > build/read_paths/read_paths.log; \
+	  status=$$?; grep "^read_paths\|^memory\|^u_" build/read_paths/read_paths.log; exit $$status
+	! $(READ_PATHS) READ_TEST_PATTERN='^(u_bist\.|u_alu\.result)' READ_REPORT=build/read_paths/selftest.rpt \
+	  sta -no_init -no_splash -exit tests/measure/read_paths.tcl > build/read_paths/selftest.log
+	@echo "read-paths: the result register taken as test logic failed, as it must"
 
 # Place the top's memory pad markers
 # The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's
