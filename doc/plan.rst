@@ -578,7 +578,7 @@ Clocking
 
 The core clock enters at the middle of the south edge and runs up a trunk along the spine to the die centre. There it branches to the four bank ``clk`` pins, at the middle of each bank's spine edge, and to the spine's register groups: the broadcast, buffer and merge registers at the centre, the ingress and egress registers at the south end, and the two pass-through stations, one at each end. ``pclk`` drives only the APB slave, near the north edge.
 
-The spine's registers at the bank interface must be clocked within 30 ps of the bank's port registers, so the top's tree is balanced against the bank's own insertion delay from its ``clk`` pin, which the bank's timing view will carry. Sign-off checks the skew at the port registers.
+The spine's registers at the bank interface must be clocked within 30 ps of the bank's port registers, so the top's tree is balanced against the bank's own insertion delay from its ``clk`` pin, which the bank's timing view will carry. Sign-off checks the skew at the port registers. Flat timing (``make flat-timing``) measures the offset on the routed layouts of both levels, as the mean clock arrival at each bank's port registers against the mean over the spine's registers at the bank pins, and fails beyond 30 ps in any of the four placements.
 
 The south pass-through station is clocked about 130 ps before the mean of the other registers at the slow corner. Its inputs have a minimum delay of 0 against that mean. In the first routed top the station was clocked about 70 ps after the mean, its inputs missed hold by up to 143 ps at the slow corner after the tree, and the repair put up to seven buffers on each, which then missed setup by 49 ps. With the early clock the inputs meet hold unaided, and they keep 1000 - 550 - 30 - 130 = 290 ps for setup. The station's only fan-out is the north station, a die height away, whose hold needs a few buffers on some bits instead. The station's flops have a clock net of their own, whose subtree the tree builder makes, and its root buffer is then hung on the tree net that gives the offset (``STATION_CLOCK_EARLY``). Sign-off lists the station as registers clocked apart for pin timing.
 
@@ -714,4 +714,4 @@ The signed-off bank is 53.4% utilized after the clock tree, repair and fill (run
 Open work
 ---------
 
-The bank partition is signed off (run amo_bank_06). The top level is routed to GDS (run saone_amo_04_route_signoff) but misses setup by 28.3 ps at the slow corner and hold by 3.6 ps at the fast corner with the flow's extraction, before any ECO round. Its sign-off run, flat timing with extracted parasitics across both levels, and the netlist BIST on the routed top are still open, and ``signoff/pending`` lists them.
+The bank partition is signed off (run amo_bank_06). The top level is routed to GDS and repaired by its ECO stage (run saone_amo_06_slew_buffers). Its sign-off run passes every check but drc, with setup +1.0 ps at SS and hold +5.1 ps at FF, and flat timing across both levels, the netlist BIST of the assembled routed netlists and the scan shift of all 92 chains pass on that layout. The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the bank's memory grid pads read as M4 width and spacing markers there. That is a fault of the sign-off command, and ``signoff/pending`` lists it with ``make memory-pads`` standing in. You should expect the thin setup and hold margins to move when the top is rebuilt.

@@ -23,3 +23,6 @@ saone_amo_05_grid_station_eco,top,final,-4.7,-4.8,2.1,0,0,,26cf1e7,2026-12-24,fl
 saone_amo_05_grid_station_eco,top,signoff,-4.7,,0.9,,772,,26cf1e7,2026-12-24,before the ECO; 24 passed; IR 2.40% VDD 1.59% VSS; slew 10 pins at SS; drc markers are memory grid pads
 saone_amo_05_grid_station_eco,top,eco,2.9,0.0,3.8,0,0,,26cf1e7,2026-12-24,flow extraction after the ECO stage; every wire rerouted; 5 pins over the slew limit
 saone_amo_05_grid_station_eco,top,signoff_eco,2.9,,5.9,,772,,2a0ac75,2026-12-24,after the ECO; 26 passed; only electrical (5 slew pins) and the drc tool rows open; recorded
+saone_amo_06_slew_buffers,top,eco,1.0,0.0,5.1,0,0,,fa259ab,2026-12-24,flow extraction after the ECO stage; 33 nets buffered beside their drivers; no pin over the slew limit; detailed routing 2958 s on 12 threads
+saone_amo_06_slew_buffers,top,signoff,1.0,,5.1,,772,,fa259ab,2026-12-24,27 passed; electrical passes; only the drc tool rows open; IR 2.40% VDD 1.59% VSS; recorded
+saone_amo_06_slew_buffers,top,flat,3.8,0.0,5.1,,,,b78487f,2026-12-24,flat timing on both levels' sign-off SPEFs; bank port registers +4.1 to +27.2 ps from the spine's at SS

@@ -4,28 +4,30 @@ Saone-AMO is the remote atomic and barrier engine of a supercomputer NIC. It tak
 
 ![Routed top level](runs/saone_amo_route.png)
 
-The routed top level (run saone_amo_05, commit 26cf1e7, after the ECO stage): the spine down the centre, banks 0 and 1 at the south, 2 and 3 at the north.
+The routed top level (run saone_amo_06, commit fa259ab, after the ECO stage): the spine down the centre, banks 0 and 1 at the south, 2 and 3 at the north.
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads (run saone_amo_05). Its full `signoff` run after the scripted ECO stage passes 26 checks, setup (+2.9 ps at SS) and hold (+5.9 ps) included, and fails only electrical, with 5 pins over the 320 ps slew limit (worst 364.9 ps), and drc. The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command, listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. Flat timing across both levels and the netlist BIST of the assembled routed netlists pass on the layout before the ECO, and the scan shift passes through all 92 chains of the layout after it. `signoff/pending` lists each miss. The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again (run saone_amo_06). The full `signoff` run on that layout passes 27 checks, setup (+1.0 ps at SS), hold (+5.1 ps at FF) and electrical included, and leaves only drc open. The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again with its version 1.6d), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, and the scan shift passes through all 92 chains. `signoff/pending` lists the two open rows. `make signoff` has been run stage by stage, not yet in one pass from a clean checkout. The RTL is frozen at commit 286ddfb.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | amo_bank_06 | 6c55bed |
-| top sign-off | SIGNOFF PASS | FAIL after the ECO: 26 passed; electrical (5 slew pins) and drc (tool fault) open | saone_amo_05 | 26cf1e7 |
-| top setup and hold, every mode | no negative slack | sign-off after the ECO: setup +2.9 ps at SS, hold +5.9 ps | saone_amo_05 | 26cf1e7 |
-| flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +5.3 ps at FF, on the layout before the ECO | flat-timing | 26cf1e7 |
-| static IR drop | 0.5% bank, 2.5% top | bank 0.43%; top 2.40% VDD, 1.59% VSS (after the ECO, 2.40% VDD) | amo_bank_06, saone_amo_05 | 6c55bed, 26cf1e7 |
-| clock pin slew at TT | at most 60 ps | bank within the limit; top 45.7 ps | amo_bank_06, saone_amo_05 | 6c55bed, 26cf1e7 |
-| port registers against the mean | within 50 ps | bank 9.6 ps; top 48.8 ps at SS | amo_bank_06, saone_amo_05 | 6c55bed, 26cf1e7 |
-| spine registers against the bank's port registers | within 30 ps | -8.2 to +13.0 ps at SS, +2.1 to +24.7 ps at FF, placement parasitics | saone_amo_05 | 26cf1e7 |
+| top sign-off | SIGNOFF PASS | FAIL: 27 passed; drc open on a fault of the command (`tool:` rows) | saone_amo_06 | fa259ab |
+| top setup and hold, every mode | no negative slack | setup +1.0 ps at SS, hold +5.1 ps at FF | saone_amo_06 | fa259ab |
+| top slew, capacitance, fanout | Liberty limits | no pin over (5 over the 320 ps slew limit before the slew buffers) | saone_amo_06 | fa259ab |
+| flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +5.1 ps at FF | flat-timing | b78487f |
+| static IR drop | 0.5% bank, 2.5% top | bank 0.43%; top 2.40% VDD, 1.59% VSS | amo_bank_06, saone_amo_06 | 6c55bed, fa259ab |
+| clock pin slew at TT | at most 60 ps | bank within the limit; top 42.7 ps | amo_bank_06, saone_amo_06 | 6c55bed, fa259ab |
+| port registers against the mean | within 50 ps | bank 9.6 ps; top 48.7 ps at SS | amo_bank_06, saone_amo_06 | 6c55bed, fa259ab |
+| spine registers against the bank's port registers | within 30 ps | +4.1 to +27.2 ps at SS, +8.2 to +22.9 ps at FF, flat on the routed layouts | flat-timing | b78487f |
 | atomics per cycle | at least 1.0 | 1.000 | bench `workload` | 29bf364 |
 | atomic latency | at most 12 cycles | 10 | bench `workload` | 29bf364 |
 | pass-through latency | at most 3 cycles | 2 | bench `workload` | 29bf364 |
-| BIST of 24 macros | at most 10,000 cycles | 1,420 on RTL and on the assembled routed netlists | bench `bist`, bist-netlist | 29bf364, 26cf1e7 |
-| faulty macro flagged over APB | exact bank and memory | flagged in banks 0, 2 and 3 on the routed netlists, in all four on RTL | bench `bist_fault`, bist-netlist | 29bf364, 26cf1e7 |
-| scan chains | at most 300 flops, no mixed levels | bank 16 of 217 to 218, spine 28 of 81 to 266; all 92 shift on the routed netlists | scan-shift-top | 26cf1e7 |
+| BIST of 24 macros | at most 10,000 cycles | 1,420 on RTL and on the assembled routed netlists | bench `bist`, bist-netlist | 29bf364, fa259ab |
+| faulty macro flagged over APB | exact bank and memory | flagged in banks 0, 2 and 3 on the routed netlists, in all four on RTL | bench `bist_fault`, bist-netlist | 29bf364, fa259ab |
+| no BIST or scan logic after a memory's read data | none in series | none on the read paths of all six memories of the signed-off bank | read-paths | 00405e6 |
+| scan chains | at most 300 flops, no mixed levels | bank 16 of 217 to 218, spine 28 of 81 to 266; all 92 shift on the routed netlists | scan-shift-top | fa259ab |
 | bank cells | 32,000 planned (1.5x allowed) | 18,147 synthesized, 16,556 logic | amo_bank_06 | 6c55bed |
 | spine logic cells | 20,000 planned (1.5x allowed) | 21,148 | saone_amo_02 | 286ddfb |
 | bank utilization | 52% | 52.7% placed, 53.4% signed off | amo_bank_06 | 6c55bed |
@@ -33,14 +35,14 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 | die | | 225.072 x 226.260 um | saone_amo_02 | 286ddfb |
 | channels between banks | at most 12 um | 5.40 um | saone_amo_02 | 286ddfb |
 | memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
-| SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT); not measured on the routed top | vt-share | 26cf1e7 |
+| SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) and 0% of the top's 31,181 cells | vt-share | 6c55bed, fa259ab |
 | RTL coverage | 90% lines and branches | 98.8% and 98.7% | CI | 7132847 |
 | mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20, bank 30 of 30 and 19 of 20 | CI | 29bf364 |
 
 Known weaknesses:
 
 - One mutant survives at the top: with `replay_wait` stuck low in the bank, a completion held behind a walk and the requests after it are answered about two cycles earlier, with the same data, order and wakes. The specification fixes no timing there, so no test of the ports can catch it.
-- The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top IR drop 2.40% of 2.5% on VDD, and top port register skew 48.8 ps of 50 ps at SS.
+- The margins are thin: top setup +1.0 ps, bank setup +3.8 ps and hold +6.4 ps, top and flat hold +5.1 ps, top IR drop 2.40% of 2.5% on VDD, top port register skew 48.7 ps of 50 ps at SS, and bank 3's port registers 27.2 ps from the spine's of the 30 allowed. A rebuild at another thread count can move them.
 - About 3,000 hold buffers sit on the scan inputs of the spine's response and wake buffers, because the spine's chains are stitched by location across differently gated clock branches.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds.
 - The Murphi pipeline model covers fetch-add and arrivals; swap, compare-swap and setup run only behind a switch that does not finish within five minutes.
@@ -55,7 +57,7 @@ You need the tools of an ASAP7 OpenROAD flow: OpenROAD-flow-scripts (`FLOW_HOME`
 | `make bank-place` | bank synthesis, floorplan, grid, scan and placement into `build/amo_bank/` |
 | `make top-place` | top synthesis, floorplan, grid, scan and placement into `build/saone_amo/` |
 | `make bank` | the bank through clock tree, routing, fill, GDS and its LEF and Liberty views |
-| `make signoff` | both levels to GDS, the `signoff` command on each, then the project's own scripts (four-state check, scan shift of the bank and of the assembled top, netlist BIST, flat timing, SLVT share, memory pad markers) |
+| `make signoff` | both levels to GDS, the `signoff` command on each, then the project's own scripts (four-state check, scan shift of the bank and of the assembled top, netlist BIST, flat timing with the bank interface clocks, SLVT share, memory pad markers, memory read paths) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff/` |
 | `make model` | the Murphi models of the bank's messages and pipeline (outside CI) |
 | `tests/xcheck/run.sh` | the four-state reset check in Icarus |
