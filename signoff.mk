@@ -24,12 +24,14 @@ signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory flat-timing vt-share memory-pads read-paths
 
 # Collect the hand-off views of both levels
-handoff: bank top
+handoff: bank top top-views
 	@mkdir -p $(HANDOFF)
 	cp $(BANK_BUILD)/6_final.gds $(HANDOFF)/amo_bank.gds
 	cp build/amo_bank/abstract/amo_bank.lef $(HANDOFF)/amo_bank.lef
 	cp build/amo_bank/abstract/amo_bank_*.lib $(HANDOFF)/
 	cp build/saone_amo/6_final.gds $(HANDOFF)/saone_amo.gds
+	cp build/saone_amo/abstract/saone_amo.lef $(HANDOFF)/saone_amo.lef
+	cp build/saone_amo/abstract/saone_amo_*.lib $(HANDOFF)/
 	cp flow/constraints/saone_amo_*.sdc flow/constraints/amo_bank.sdc $(HANDOFF)/
 	SCAN_DB=$(BANK_BUILD)/6_final.odb SCAN_NETLIST=$(HANDOFF)/amo_bank.v \
 	  openroad -no_init -exit tests/scan/write_netlist.tcl > $(HANDOFF)/amo_bank_netlist.log 2>&1

@@ -122,19 +122,19 @@ Hand-off views
      - status
    * - GDS
      - ``build/saone_amo/6_final.gds``, ``build/amo_bank/6_final.gds``
-     - both built. The bank's is signed off, the top's is not.
+     - both built. The bank's is signed off. The top's passes every sign-off check but drc, which ``signoff/pending`` lists as a fault of the command.
    * - LEF
-     - ``build/amo_bank/abstract/amo_bank.lef``
-     - the bank's abstract is built from its routed layout. There is no LEF of the top.
+     - ``build/saone_amo/abstract/saone_amo.lef``, ``build/amo_bank/abstract/amo_bank.lef``
+     - abstracts of the routed layouts. Every routing layer is blocked over the die of each.
    * - Liberty
-     - ``build/amo_bank/abstract/amo_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - built, one corner to a session, from an SDC without a driving cell. There is no Liberty of the top.
+     - ``build/saone_amo/abstract/saone_amo_slow.lib``, ``build/amo_bank/abstract/amo_bank_slow.lib``, with ``_typical.lib`` and ``_fast.lib`` beside each
+     - built one corner to a session from the routed layout and the functional SDC without its driving cells. The top's arcs include its clock insertion.
    * - netlist
      - written from ``6_final.odb`` of each level
-     - both can be written. The top's netlist still has the timing misses listed in ``signoff/pending``.
+     - both written by ``make handoff``.
    * - SPEF
      - ``build/signoff/NAME/parasitics/``
-     - the bank's exists from its sign-off run. The top's needs its sign-off run.
+     - from each level's sign-off run, at SS, TT and FF.
    * - SDC
      - ``flow/constraints/*.sdc``
      - one file for each mode and level

@@ -174,6 +174,18 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.hash
 	  || { tail -n 20 $(TOP_BUILD)/logs/6_gds.log; echo "saone_amo: 6_final.gds FAILED"; exit 1; }; \
 	echo "saone_amo: 6_final.gds took $$(( $$(date +%s) - start )) s, log in $(TOP_BUILD)/logs/6_gds.log"
 
+# Abstract and timing views, one corner a session
+TOP_VIEWS = $(TOP_BUILD)/abstract
+TOP_CORNERS = slow typical fast
+
+$(TOP_VIEWS)/saone_amo_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/views.tcl flow/constraints/saone_amo_func.sdc
+	$(call top_stage,views,6_views_$*,VIEW_CORNER=$*)
+
+$(TOP_VIEWS)/saone_amo.lef: $(TOP_VIEWS)/saone_amo_typical.lib
+
+.PHONY: top-views
+top-views: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/saone_amo_$(corner).lib) $(TOP_VIEWS)/saone_amo.lef
+
 .PHONY: top top-synth top-floorplan top-place top-timing top-image top-cts top-route top-final top-final-timing
 .PHONY: check-floorplan-top check-floorplan-top-selftest
 top: top-place top-cts top-route top-final
