@@ -187,7 +187,7 @@ $(TOP_VIEWS)/saone_amo.lef: $(TOP_VIEWS)/saone_amo_typical.lib
 top-views: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/saone_amo_$(corner).lib) $(TOP_VIEWS)/saone_amo.lef
 
 .PHONY: top top-synth top-floorplan top-place top-timing top-image top-cts top-route top-final top-final-timing
-.PHONY: check-floorplan-top check-floorplan-top-selftest
+.PHONY: check-floorplan-top check-floorplan-top-final check-floorplan-top-selftest
 top: top-place top-cts top-route top-final
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -222,6 +222,9 @@ TOP_SELFTEST = $(TOP_BUILD)/selftest
 
 check-floorplan-top: $(TOP_BUILD)/3_3_place.odb flow/scripts/check_floorplan_top.tcl
 	set -o pipefail; $(TOP_CHECK) RUN_LOG_NAME_STEM=check_floorplan_top CHECK_DB=$(abspath $<) | grep -E "^(PASS|FAIL|check)"
+
+check-floorplan-top-final: $(TOP_BUILD)/6_final.odb flow/scripts/check_floorplan_top.tcl
+	set -o pipefail; $(TOP_CHECK) RUN_LOG_NAME_STEM=check_floorplan_top_final CHECK_DB=$(abspath $<) | grep -E "^(PASS|FAIL|check)"
 
 check-floorplan-top-selftest: $(TOP_BUILD)/3_3_place.odb flow/scripts/check_floorplan_top.tcl
 	@mkdir -p $(TOP_SELFTEST)

@@ -33,7 +33,7 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 | bank utilization | 52% | 52.7% placed, 53.4% signed off | amo_bank_06 | 6c55bed |
 | bank outline | 1.3:1, long edge on the spine | 83.376 x 108.270 um (1.299) | amo_bank_06 | 6c55bed |
 | die | | 225.072 x 226.260 um | saone_amo_02 | 286ddfb |
-| channels between banks | at most 12 um | 5.40 um | saone_amo_02 | 286ddfb |
+| channels between banks | at most 12 um | 5.44 um on the routed top | check-floorplan-top-final | fa259ab |
 | memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
 | SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) and 0% of the top's 31,181 cells | vt-share | 6c55bed, fa259ab |
 | RTL coverage | 90% lines and branches | 98.8% and 98.7% | CI | 7132847 |
@@ -57,7 +57,7 @@ You need the tools of an ASAP7 OpenROAD flow: OpenROAD-flow-scripts (`FLOW_HOME`
 | `make bank-place` | bank synthesis, floorplan, grid, scan and placement into `build/amo_bank/` |
 | `make top-place` | top synthesis, floorplan, grid, scan and placement into `build/saone_amo/` |
 | `make bank` | the bank through clock tree, routing, fill, GDS and its LEF and Liberty views |
-| `make signoff` | both levels to GDS, the `signoff` command on each, then the project's own scripts (four-state check, scan shift of the bank and of the assembled top, netlist BIST, flat timing with the bank interface clocks, SLVT share, memory pad markers, memory read paths) |
+| `make signoff` | both levels to GDS, the `signoff` command on each, then the project's own scripts (four-state check, scan shift of the bank and of the assembled top, netlist BIST, flat timing with the bank interface clocks, SLVT share, memory pad markers, memory read paths, floorplan check of the routed top) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff/` |
 | `make model` | the Murphi models of the bank's messages and pipeline (outside CI) |
 | `tests/xcheck/run.sh` | the four-state reset check in Icarus |
