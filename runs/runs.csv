@@ -26,3 +26,5 @@ saone_amo_05_grid_station_eco,top,signoff_eco,2.9,,5.9,,772,,2a0ac75,2026-12-24,
 saone_amo_06_slew_buffers,top,eco,1.0,0.0,5.1,0,0,,fa259ab,2026-12-24,flow extraction after the ECO stage; 33 nets buffered beside their drivers; no pin over the slew limit; detailed routing 2958 s on 12 threads
 saone_amo_06_slew_buffers,top,signoff,1.0,,5.1,,772,,fa259ab,2026-12-24,27 passed; electrical passes; only the drc tool rows open; IR 2.40% VDD 1.59% VSS; recorded
 saone_amo_06_slew_buffers,top,flat,3.8,0.0,5.1,,,,b78487f,2026-12-24,flat timing on both levels' sign-off SPEFs; bank port registers +4.1 to +27.2 ps from the spine's at SS
+clean_rebuild_07,bank,signoff,3.8,,6.4,,0,,ca69c4c,2026-12-24,make signoff THREADS=8 from a fresh checkout; SIGNOFF PASS; netlists and views identical to amo_bank_06
+clean_rebuild_07,top,signoff,1.0,,5.1,0,772,,ca69c4c,2026-12-24,same run; SIGNOFF OPEN with only the drc tool rows; netlist and DEF identical to saone_amo_06; scripts pass
