@@ -290,6 +290,8 @@ Latency and throughput
 
 Latency is counted in ``clk`` cycles from the edge that takes a request to the edge that takes its response, with ``rsp_ready`` held high and no other traffic. It is 10 cycles for every opcode and status, within the limit of 12.
 
+An arrival that completes a barrier while its bank is walking an earlier completion waits for that walk (see Barriers). With ``rsp_ready`` and ``wake_ready`` held high and no traffic to other banks, its response is taken exactly 4 cycles after the last wake of that walk is taken, or 5 cycles after it when that walk wakes only its own completing arrival. The requests of the bank taken behind it follow in order.
+
 The request port accepts one request per cycle indefinitely while responses and wakes are taken as they come, for any mix of banks, including every request to one bank and back-to-back fetch-adds to one word. When ``rsp_ready`` or ``wake_ready`` is held low, or a bank stalls for a walk, ``req_ready`` eventually falls, and nothing is dropped. The port has one ready for all banks, so a request waiting for a stalled bank holds back requests to the other banks too. How many requests are taken before ``req_ready`` falls is not specified.
 
 Memory test model

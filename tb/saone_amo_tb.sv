@@ -14,6 +14,8 @@ module saone_amo_tb;
   localparam int LATENCY = 10;
   localparam int PASSTHROUGH_CYCLES = 2;
   localparam int BIST_LIMIT = 10000;
+  localparam int HELD_AFTER_WALK = 4;
+  localparam int HELD_AFTER_OWN_WAKE = 5;
 
   // Let outputs follow an asynchronous reset assertion within three clock edges, since the reset
   // reaches the port flops through a synchronizer.
@@ -140,6 +142,17 @@ module saone_amo_tb;
   longint       stall_edges;
   int           traced_barrier;
   int           traced_generations [$];
+
+  // Completions held behind a walk
+  typedef struct {
+    logic [31:0] walk_end;
+    bit          walk_of_one;
+    int          bank;
+  } held_t;
+
+  held_t        held_completions [logic [31:0]];
+  longint       walk_end_cycles [logic [31:0]];
+  int           held_timed [BANKS][2];
 
   // Reset bookkeeping
   int           core_low_edges;
@@ -273,6 +286,8 @@ module saone_amo_tb;
     wake_last = '0;
     stall_edges = 0;
     traced_barrier = -1;
+    foreach (held_timed[i, j])
+      held_timed[i][j] = 0;
     core_low_edges = 0;
     release_edges = 0;
     awaiting_ready = 1;
@@ -641,6 +656,30 @@ module saone_amo_tb;
 
   // Responses and wakes
 
+  // Time a held completion from the last wake of the walk ahead of it
+  function automatic void time_held(logic [31:0] handle);
+    held_t  held;
+    int     expected;
+    longint wake_cycle;
+    held = held_completions[handle];
+    held_completions.delete(handle);
+    expected = held.walk_of_one ? HELD_AFTER_OWN_WAKE : HELD_AFTER_WALK;
+    wake_cycle = walk_end_cycles[held.walk_end];
+    walk_end_cycles.delete(held.walk_end);
+
+    // Count a wake taken at this same edge, since the wake monitor may run after the response monitor
+    if (wake_cycle < 0 && wake_valid && wake_ready && wake_data[31:0] == held.walk_end)
+      wake_cycle = cycle;
+
+    if (wake_cycle < 0)
+      fail($sformatf("held completion %h in bank %0d answered before the last wake (handle %h) of the walk ahead, expected %0d cycles after it",
+                     handle, held.bank, held.walk_end, expected));
+    else if (cycle - wake_cycle != expected)
+      fail($sformatf("held completion %h in bank %0d answered %0d cycles after the last wake (handle %h) of the walk ahead, expected %0d",
+                     handle, held.bank, cycle - wake_cycle, held.walk_end, expected));
+    held_timed[held.bank][held.walk_of_one]++;
+  endfunction
+
   // Take responses, check them against the model and time lone ones
   always @(posedge clk) begin : response_monitor
     request_t request;
@@ -657,6 +696,8 @@ module saone_amo_tb;
           if (latency != LATENCY)
             fail($sformatf("lone request %h (opcode %h address %0d) took %0d cycles, expected %0d", request.handle, request.opcode, request.address, latency, LATENCY));
         end
+        if (held_completions.exists(request.handle))
+          time_held(request.handle);
       end
     end
     rsp_held = rst_n && rsp_valid && !rsp_ready;
@@ -671,6 +712,8 @@ module saone_amo_tb;
         fail("wake_valid or wake_data changed before the wake was taken");
       if (wake_valid && wake_ready && int'(wake_data[39:32]) == traced_barrier)
         traced_generations.push_back(int'(wake_data[47:40]));
+      if (wake_valid && wake_ready && walk_end_cycles.exists(wake_data[31:0]))
+        walk_end_cycles[wake_data[31:0]] = cycle;
       if (wake_valid && wake_ready)
         model.wake_taken(wake_data, cycle);
     end
@@ -1590,6 +1633,65 @@ module saone_amo_tb;
     setup_barrier(third, 0, EXPECT_ACCEPT);
   endtask
 
+  // Queue a completion right behind another and time it from the last wake of the walk ahead
+  function automatic logic [31:0] complete_behind(int barrier, logic [31:0] walk_end, bit walk_of_one);
+    held_t       held;
+    logic [31:0] handle;
+    handle = send(OP_BARRIER_ARRIVE, 32'(barrier), random_64(), random_64());
+    held.walk_end = walk_end;
+    held.walk_of_one = walk_of_one;
+    held.bank = bank_of(32'(barrier));
+    held_completions[handle] = held;
+    walk_end_cycles[walk_end] = -1;
+    return handle;
+  endfunction
+
+  // Chain completions in one bank, each held behind the walk of the one before
+  task automatic held_completion_timing(int bank);
+    int          single;
+    int          first;
+    int          second;
+    logic [31:0] handle;
+    logic [31:0] first_end;
+    logic [31:0] second_end;
+    single = 84 + bank;
+    first = 88 + bank;
+    second = 92 + bank;
+    setup_barrier(single, 1, EXPECT_ACCEPT);
+
+    // Complete a target-1 barrier seven times back to back
+    handle = send(OP_BARRIER_ARRIVE, 32'(single));
+    repeat (6)
+      handle = complete_behind(single, handle, 1);
+    wait_quiet();
+
+    // Alternate walks of one wake with walks of stored waiters, whose oldest waiter is woken last
+    for (int waiters = 1; waiters <= 7; waiters += 2) begin
+      setup_barrier(first, waiters + 1, EXPECT_ACCEPT);
+      setup_barrier(second, waiters + 2, EXPECT_ACCEPT);
+      first_end = send(OP_BARRIER_ARRIVE, 32'(first));
+      repeat (waiters - 1) arrive(first);
+      second_end = send(OP_BARRIER_ARRIVE, 32'(second));
+      repeat (waiters) arrive(second);
+      wait_quiet();
+
+      handle = send(OP_BARRIER_ARRIVE, 32'(single));
+      void'(complete_behind(first, handle, 1));
+      void'(complete_behind(second, first_end, 0));
+      handle = complete_behind(single, second_end, 0);
+      void'(complete_behind(single, handle, 1));
+      wait_quiet();
+    end
+
+    $display("%s: bank %0d timed %0d completions held behind walks of one wake and %0d behind walks of stored waiters",
+             test, bank, held_timed[bank][1], held_timed[bank][0]);
+    if (held_timed[bank][1] == 0 || held_timed[bank][0] == 0)
+      fail($sformatf("bank %0d timed no completion behind one kind of walk", bank));
+    setup_barrier(single, 0, EXPECT_ACCEPT);
+    setup_barrier(first, 0, EXPECT_ACCEPT);
+    setup_barrier(second, 0, EXPECT_ACCEPT);
+  endtask
+
   task automatic run_barriers();
     progress("reservation limits in every bank");
     for (int bank = 0; bank < 4; bank++)
@@ -1617,6 +1719,10 @@ module saone_amo_tb;
     progress("completion held behind walks of one waiter in every bank");
     for (int bank = 0; bank < 4; bank++)
       completions_of_one(bank);
+
+    progress("response time of completions held behind a walk in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      held_completion_timing(bank);
 
     progress("reservation limit in one bank");
     setup_barrier(1, 66, EXPECT_ACCEPT);
