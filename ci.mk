@@ -3,9 +3,9 @@
 CI_OUT = build/ci
 CI_TOOLS = signoff verilator iverilog vvp yosys openroad sta python3
 
-.PHONY: ci ci-tools ci-function-top ci-function-bank ci-xcheck ci-flow ci-early-bank ci-early-top ci-floorplan scan-shift-bank
+.PHONY: ci ci-tools ci-function-top ci-function-bank ci-xcheck ci-flow ci-early-bank ci-early-top ci-floorplan scan-shift-bank unit
 
-ci: ci-tools ci-function-top ci-function-bank ci-xcheck ci-flow ci-floorplan scan-shift-bank ci-early-bank ci-early-top
+ci: ci-tools ci-function-top ci-function-bank unit ci-xcheck ci-flow ci-floorplan scan-shift-bank ci-early-bank ci-early-top
 	@echo "ci: every check passed"
 
 # Check that every tool is installed
@@ -22,6 +22,12 @@ ci-function-top:
 
 ci-function-bank:
 	signoff run signoff/amo_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/amo_bank -j $(THREADS)
+
+# Run the unit benches of the bank, the spine and the BIST controller
+unit:
+	tests/bank/run.sh
+	tests/spine/run.sh
+	THREADS=$(THREADS) tests/bist/run_tests.sh
 
 # Check four-state reset values, and that the check fails on a broken copy
 ci-xcheck:

@@ -54,6 +54,8 @@ Interface
 
 Every bank pin faces the spine. No ready signal crosses the partition edge, because flow in both directions is by credits. Every bank output is driven by a flop and every bank input is captured by a flop, except ``clk`` and the scan pins.
 
+The bank's ``rst_n`` is synchronous to ``clk``, and a single cycle low resets the bank completely. Its pipeline, queue, credits, barrier unit and output registers are cleared, a wake or response in flight is lost, and the clear pass then runs as after any reset. The spine always holds it low far longer (at least 60 cycles), so the bank's own bench applies the one-cycle reset, in mid-walk and in mid-traffic.
+
 .. list-table::
    :header-rows: 1
 

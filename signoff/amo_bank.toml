@@ -58,3 +58,25 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 what = "constant_output"
 names = ["rsp_data[99]", "rsp_data[100]", "rsp_data[101]", "rsp_data[102]", "rsp_data[103]"]
 reason = "status[7:3] of the response word: every status code (0x00 to 0x05) fits in status[2:0], so synthesis ties the upper bits low"
+
+# Bank unit bench
+# The memory model numbers its bank from a u_bankN instance, and this bench names the bank dut, so its faults give bank -1.
+[[extra_bench]]
+top = "amo_bank_tb"
+files = [
+  "tb/models/amo_regfile_model.sv",
+  "tb/models/fakeregfile_128x64.sv",
+  "tb/models/fakeregfile_64x64.sv",
+  "tests/bank/amo_bank_tb.sv",
+]
+plusargs = [
+  "+test=directed +seed=21",
+  "+test=random +seed=22",
+  "+test=random +seed=23",
+  "+test=bist +seed=24",
+  "+test=resets +seed=25",
+  "+test=resets +seed=26",
+  "+test=bist_fault +seed=27 +fault_bank=0 +fault_memory=0",
+  "+test=bist_fault +seed=28 +fault_bank=0 +fault_memory=4 +fault_row=10 +fault_aggressor=11",
+  "+test=bist_fault +seed=29 +fault_bank=0 +fault_memory=5 +fault_value=0 +fault_bit=9",
+]

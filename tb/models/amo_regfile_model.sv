@@ -64,6 +64,11 @@ module amo_regfile_model #(
     stuck_value = 1'b1;
     aggressor_row = -1;
     bank = digit_at(path, last_index(path, "u_bank") + 6);
+
+    // Number a bank that stands alone, outside the top level, as bank 0
+    if (bank < 0)
+      bank = 0;
+
     word_place = last_index(path, "u_word");
     waiter_place = last_index(path, "u_waiter");
     barrier_place = last_index(path, "u_barrier");

@@ -3,6 +3,11 @@
 module amo_bank_tb;
   import amo_pkg::*;
 
+  localparam int CLEAR_ROWS = 128;
+
+  // The memory model numbers a bank that stands alone as bank 0
+  localparam int MODEL_BANK = 0;
+
   typedef struct {
     logic [2:0]  op;
     logic [8:0]  index;
@@ -34,9 +39,11 @@ module amo_bank_tb;
   logic                        bist_start;
   logic                        bist_done;
   logic [BANK_MEMORIES-1:0]    bist_fail;
+  logic                        scan_en;
+  logic [BANK_SCAN_CHAINS-1:0] scan_in;
   logic [BANK_SCAN_CHAINS-1:0] scan_out;
 
-  amo_bank u_bank0 (
+  amo_bank dut (
     .clk(clk),
     .rst_n(rst_n),
     .req_valid(req_valid),
@@ -52,25 +59,29 @@ module amo_bank_tb;
     .bist_start(bist_start),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
-    .scan_en(1'b0),
-    .scan_in('0),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
-  initial clk = 1'b0;
-  always #1 clk = !clk;
-
   // Spine side
+  bit       passed;
+  bit       failed;
+  string    test;
+  real      period_ns;
   longint   cycle;
-  int       errors;
+  longint   cycle_limit;
+  logic     bank_reset_n;
   int       request_credits;
   int       credits_granted;
+  longint   reset_cycle;
+  longint   first_grant_cycle;
+  longint   last_grant_cycle;
   int       rsp_buffer;
   int       wake_buffer;
   int       rsp_drain_percent;
   int       wake_drain_percent;
   int       send_percent;
-  bit       traffic_on;
   logic [31:0] next_handle;
   request_t to_send [$];
   request_t in_flight [$];
@@ -93,18 +104,25 @@ module amo_bank_tb;
   int          reserved;
   wake_t       expected_wakes [$];
 
-  // Coverage
+  // Status counts
   longint      status_seen [8];
   longint      refusals;
-  longint      held_completions;
-  longint      forwards [4];
 
+  // Stop at the first mismatch
+  // Processes go on to the end of the time step after $finish, so the verdict is printed by the final block.
   function automatic void fail(string message);
-    errors++;
-    $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors > 20)
-      $fatal(1, "too many errors");
+    if (!failed)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    failed = 1'b1;
+    $finish;
   endfunction
+
+  final begin
+    if (passed && !failed)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+  end
 
   function automatic void model_reset();
     for (int i = 0; i < 512; i++)
@@ -235,24 +253,16 @@ module amo_bank_tb;
     last_wake_cycle[expected.row] = cycle;
   endfunction
 
-  // Count the hazard cases and held completions
-  always @(posedge clk) begin
-    if (rst_n) begin
-      if (u_bank0.stall)
-        held_completions++;
-      if (u_bank0.operand_valid && u_bank0.feedback_select)
-        forwards[1]++;
-      if (u_bank0.read_valid && u_bank0.result_select)
-        forwards[2]++;
-      if (u_bank0.read_valid && u_bank0.writeback_select)
-        forwards[3]++;
-    end
-  end
+  // Follow the bank's own reset flop, which delays rst_n by one edge
+  always @(posedge clk)
+    bank_reset_n <= rst_n;
 
   // Act as the spine on every edge
+  // Outputs are judged from the second edge with rst_n high, because the bank's reset flop clears
+  // them only at the first. Before that they hold random gate-level states or discarded traffic.
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n) begin
+    if (!rst_n || !bank_reset_n) begin
       req_valid <= 1'b0;
       rsp_credit <= 1'b0;
       wake_credit <= 1'b0;
@@ -262,6 +272,10 @@ module amo_bank_tb;
           fail("request credit returned while nothing is in the bank");
         if (credits_granted >= REQUEST_CREDITS && idle)
           fail("request credit returned while idle is high");
+        if (credits_granted == 0)
+          first_grant_cycle = cycle;
+        if (credits_granted == REQUEST_CREDITS - 1)
+          last_grant_cycle = cycle;
         request_credits++;
         credits_granted++;
         if (request_credits > REQUEST_CREDITS)
@@ -294,10 +308,8 @@ module amo_bank_tb;
       end
 
       // Stop a bank that no longer answers
-      if (in_flight.size() != 0 && cycle - last_response_cycle > 20000) begin
+      if (in_flight.size() != 0 && cycle - last_response_cycle > 20000)
         fail("no response for 20000 cycles");
-        $fatal(1, "bank stopped answering");
-      end
 
       // Idle must be low while a captured request is held
       if (sent_cycle.size() != 0 && sent_cycle[0] + 4 <= cycle && idle)
@@ -317,7 +329,7 @@ module amo_bank_tb;
 
       // Send the next request
       req_valid <= 1'b0;
-      if (traffic_on && request_credits > 0 && to_send.size() > 0 && $urandom_range(99) < send_percent) begin
+      if (request_credits > 0 && to_send.size() > 0 && $urandom_range(99) < send_percent) begin
         request_t request;
         request = to_send.pop_front();
         req_valid <= 1'b1;
@@ -328,6 +340,11 @@ module amo_bank_tb;
       end
     end
   end
+
+  // Stop a run that hangs
+  always @(posedge clk)
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle_limit));
 
   // Queue one request
   task automatic send(logic [2:0] op, logic [8:0] index, logic [63:0] operand_a = 64'd0, logic [63:0] operand_b = 64'd0);
@@ -352,32 +369,46 @@ module amo_bank_tb;
     while (to_send.size() != 0 || in_flight.size() != 0 || expected_wakes.size() != 0 || !idle) begin
       @(posedge clk);
       waited++;
-      if (waited > limit) begin
+      if (waited > limit)
         fail($sformatf("drain timeout: %0d to send, %0d in flight, %0d wakes expected, idle %b",
                        to_send.size(), in_flight.size(), expected_wakes.size(), idle));
-        return;
-      end
     end
   endtask
 
-  // Reset the bank and the spine side, then wait for the credits
-  task automatic reset_bank(int length);
+  // Hold rst_n low for a number of edges, then wait for the clear pass and the credits
+  // The spine side is cleared at a falling edge, away from the spine process on the rising edge.
+  task automatic reset_bank(int edges);
+    @(negedge clk);
     rst_n = 1'b0;
-    wait_cycles(length);
+    repeat (edges) @(negedge clk);
     request_credits = 0;
     credits_granted = 0;
+    first_grant_cycle = -1;
+    last_grant_cycle = -1;
     rsp_buffer = 0;
     wake_buffer = 0;
     to_send.delete();
     in_flight.delete();
-    last_response_cycle = cycle;
     sent_cycle.delete();
+    last_response_cycle = cycle;
     model_reset();
-    @(negedge clk);
+    reset_cycle = cycle;
     rst_n = 1'b1;
-    wait_cycles(400);
+    wait_cycles(300);
+
+    // Check the grant after the clear pass
     if (request_credits != REQUEST_CREDITS)
       fail($sformatf("%0d request credits after reset, expected %0d", request_credits, REQUEST_CREDITS));
+    if (first_grant_cycle - reset_cycle < CLEAR_ROWS)
+      fail($sformatf("first request credit %0d cycles after reset, before the clear pass of %0d rows ended",
+                     first_grant_cycle - reset_cycle, CLEAR_ROWS));
+    if (last_grant_cycle - first_grant_cycle != REQUEST_CREDITS - 1)
+      fail($sformatf("request credits granted over %0d cycles, expected one per cycle",
+                     last_grant_cycle - first_grant_cycle + 1));
+    if (!idle)
+      fail("bank not idle after reset");
+    $display("  %0d request credits granted, the first %0d cycles after reset",
+             request_credits, first_grant_cycle - reset_cycle);
   endtask
 
   task automatic set_drain(int rsp_percent, int wake_percent, int send_rate = 100);
@@ -549,7 +580,7 @@ module amo_bank_tb;
       while (to_send.size() > 50)
         wait_cycles(10);
       if (round % 10 == 9)
-        $display("  round %0d: %0d responses, %0d wakes, %0d errors", round + 1, responses, wakes, errors);
+        $display("  round %0d: %0d responses, %0d wakes", round + 1, responses, wakes);
     end
     set_drain(100, 100);
     drain(100000);
@@ -583,17 +614,22 @@ module amo_bank_tb;
       fail("fetch-adds to one word did not sustain one per cycle");
   endtask
 
-  task automatic test_bist();
-    longint started;
-    int     grants_before;
-    $display("test: BIST on an idle bank");
-    drain();
-    wait_cycles(5);
-    grants_before = credits_granted;
+  // Pulse bist_start between falling edges
+  task automatic start_bist();
     @(negedge clk);
     bist_start = 1'b1;
     @(negedge clk);
     bist_start = 1'b0;
+  endtask
+
+  task automatic test_bist(logic [BANK_MEMORIES-1:0] expected);
+    longint started;
+    int     grants_before;
+    $display("test: BIST on an idle bank, fail flags %b expected", expected);
+    drain();
+    wait_cycles(5);
+    grants_before = credits_granted;
+    start_bist();
     started = cycle;
     wait_cycles(4);
     if (bist_done)
@@ -603,16 +639,17 @@ module amo_bank_tb;
     $display("  BIST done after %0d cycles, fail %b", cycle - started, bist_fail);
     if (!bist_done)
       fail("BIST did not finish");
+    if (bist_fail !== expected)
+      fail($sformatf("BIST fail %b, expected %b", bist_fail, expected));
     wait_cycles(20);
     if (credits_granted != grants_before)
       fail("request credits granted by a BIST run");
     model_reset();
   endtask
 
-  task automatic test_after_bist();
-    $display("test: state after BIST");
-    if (bist_fail != '0)
-      fail($sformatf("BIST fail %b on fault-free memories", bist_fail));
+  // Check that every table starts clear
+  task automatic test_cleared(string after);
+    $display("test: state after %s", after);
     for (int i = 0; i < 20; i++)
       send(BANK_OP_FETCH_ADD, 9'($urandom_range(511)), 64'd0);
     for (int r = 0; r < 64; r += 5)
@@ -628,69 +665,180 @@ module amo_bank_tb;
   endtask
 
   task automatic test_reset_in_traffic();
-    $display("test: reset in the middle of traffic");
+    $display("test: reset of 20 cycles in the middle of traffic");
     set_drain(70, 50, 100);
     random_traffic(400, 8, 3);
     wait_cycles(150);
-    reset_bank(3);
+    reset_bank(20);
     set_drain(100, 100);
     random_traffic(300, 8, 3);
     drain(50000);
   endtask
 
+  // Reset for one edge while a walk sends wakes
+  task automatic test_pulse_in_walk(int wake_percent, int wakes_before);
+    longint walk_from;
+    $display("test: one-cycle reset after %0d wakes of a walk, wakes taken at %0d%%", wakes_before, wake_percent);
+    set_drain(100, 100);
+    send(BANK_OP_SETUP, 9'd40, 64'd101);
+    send(BANK_OP_SETUP, 9'd41, 64'd2);
+    repeat (100)
+      send(BANK_OP_ARRIVE, 9'd40);
+    send(BANK_OP_ARRIVE, 9'd41);
+    drain();
+
+    // Complete both barriers
+    set_drain(100, wake_percent);
+    walk_from = wakes;
+    send(BANK_OP_ARRIVE, 9'd40);
+    send(BANK_OP_ARRIVE, 9'd41);
+    for (int i = 0; i < 6; i++)
+      send(BANK_OP_FETCH_ADD, 9'($urandom_range(511)), 64'($urandom_range(1000)));
+    while (wakes < walk_from + wakes_before)
+      @(posedge clk);
+    if (expected_wakes.size() < 10 || in_flight.size() == 0)
+      fail($sformatf("walk nearly over before the reset: %0d wakes and %0d responses left",
+                     expected_wakes.size(), in_flight.size()));
+
+    // Drop the rest of the walk
+    reset_bank(1);
+    set_drain(100, 100);
+    test_cleared("a one-cycle reset in a walk");
+  endtask
+
+  task automatic test_pulse_in_traffic(int count);
+    for (int round = 0; round < count; round++) begin
+      $display("test: one-cycle reset in random traffic, round %0d", round + 1);
+      set_drain(70, 50, 100);
+      random_traffic(400, 8, 3, 12);
+      wait_cycles($urandom_range(400, 50));
+      reset_bank(1);
+      set_drain(100, 100);
+      random_traffic(300, 8, 3, 12);
+      drain(50000);
+    end
+  endtask
+
+  task automatic test_pulse_in_bist();
+    $display("test: one-cycle reset in a BIST run");
+    test_random(2);
+    start_bist();
+    wait_cycles($urandom_range(1200, 100));
+    reset_bank(1);
+    if (bist_done || bist_fail != '0)
+      fail($sformatf("BIST done %b fail %b after a reset abandoned the run", bist_done, bist_fail));
+    test_cleared("a one-cycle reset in BIST");
+  endtask
+
+  // Expect the flag of the faulty memory
+  function automatic logic [BANK_MEMORIES-1:0] fault_flags();
+    int fault_bank;
+    int fault_memory;
+    logic [BANK_MEMORIES-1:0] flags;
+    flags = '0;
+    if ($value$plusargs("fault_bank=%d", fault_bank) && $value$plusargs("fault_memory=%d", fault_memory)
+        && fault_bank == MODEL_BANK && fault_memory >= 0 && fault_memory < BANK_MEMORIES)
+      flags[fault_memory] = 1'b1;
+    return flags;
+  endfunction
+
   initial begin
     int seed;
-    bit bist_only;
+    if (!$value$plusargs("test=%s", test))
+      test = "directed";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
     void'($urandom(seed));
-    bist_only = $test$plusargs("bist_only");
+
+    // Clear bench state, since gate-level runs fill it at random
+    passed = 1'b0;
+    failed = 1'b0;
     cycle = 0;
-    errors = 0;
+    cycle_limit = 300000;
+    bank_reset_n = 1'b0;
+    request_credits = 0;
+    credits_granted = 0;
+    reset_cycle = 0;
+    first_grant_cycle = -1;
+    last_grant_cycle = -1;
+    rsp_buffer = 0;
+    wake_buffer = 0;
+    responses = 0;
+    wakes = 0;
+    last_response_cycle = 0;
     shortest_latency = 1000;
     next_handle = 32'h100;
-    traffic_on = 1'b1;
-    bist_start = 1'b0;
+    refusals = 0;
+    foreach (status_seen[i])
+      status_seen[i] = 0;
+    model_reset();
+    set_drain(100, 100);
+
+    // Drive every input
+    clk = 1'b0;
+    rst_n = 1'b0;
     req_valid = 1'b0;
+    req_data = '0;
     rsp_credit = 1'b0;
     wake_credit = 1'b0;
-    set_drain(100, 100);
-    rst_n = 1'b0;
+    bist_start = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    fork
+      forever #(period_ns / 2.0) clk = !clk;
+    join_none
+    $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
     $display("test: reset and credit grant");
     reset_bank(10);
-    $display("  %0d request credits granted", request_credits);
 
-    if (bist_only) begin
-      test_bist();
-      $display("BIST fail %b", bist_fail);
-    end else begin
-      test_word_distances();
-      test_arrival_distances();
-      test_walk();
-      test_setup_refusal();
-      test_completion_during_walk();
-      test_no_entry();
-      test_throughput();
-      test_random(40);
-      test_pressure(20);
-      test_bist();
-      test_after_bist();
-      test_reset_in_traffic();
-      test_random(10);
-    end
+    // Run the named test
+    case (test)
+      "directed": begin
+        test_word_distances();
+        test_arrival_distances();
+        test_walk();
+        test_setup_refusal();
+        test_completion_during_walk();
+        test_no_entry();
+        test_throughput();
+      end
+      "random": begin
+        test_random(40);
+        test_pressure(20);
+      end
+      "bist": begin
+        test_random(5);
+        test_bist('0);
+        test_cleared("BIST");
+        test_random(5);
+      end
+      "bist_fault": begin
+        if (fault_flags() == '0)
+          fail($sformatf("bist_fault needs +fault_bank=%0d and +fault_memory from 0 to %0d", MODEL_BANK, BANK_MEMORIES - 1));
+        test_bist(fault_flags());
+      end
+      "resets": begin
+        test_reset_in_traffic();
+        test_pulse_in_walk(100, 20);
+        test_pulse_in_walk(100, 21);
+        test_pulse_in_walk(100, 22);
+        test_pulse_in_walk(40, 30);
+        test_pulse_in_traffic(3);
+        test_pulse_in_bist();
+        test_random(5);
+      end
+      default: fail($sformatf("unknown test %s", test));
+    endcase
 
     // A request driven after edge c is on the pins in cycle c + 1
     $display("%0d responses, %0d wakes checked, shortest latency %0d cycles from request pins to response pins",
              responses, wakes, shortest_latency - 1);
     $display("status OK %0d, bad opcode %0d, bad address %0d, no target %0d, no entry %0d, setups refused %0d",
              status_seen[0], status_seen[1], status_seen[2], status_seen[3], status_seen[4], refusals);
-    $display("forwards: distance 1 %0d, distance 2 %0d, distance 3 %0d; held completions %0d",
-             forwards[1], forwards[2], forwards[3], held_completions);
-    if (errors == 0)
-      $display("PASS");
-    else
-      $display("FAIL: %0d errors", errors);
+    passed = 1'b1;
     $finish;
   end
 

@@ -4,40 +4,58 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/bank_unit}
-seeds=${SEEDS:-"1 2 3"}
 mkdir -p "$build"
 
-rtl="amo_pkg amo_ram_128x64 amo_ram_64x64 amo_bist amo_req_queue amo_hazard amo_word_store amo_alu amo_barrier amo_bank"
-files=""
-for name in $rtl; do
-  files="$files $root/rtl/$name.sv"
-done
-files="$files $root/tb/models/amo_regfile_model.sv $root/tb/models/fakeregfile_128x64.sv $root/tb/models/fakeregfile_64x64.sv"
+# Read a list of the bank bench from the sign-off configuration
+bench_list() {
+  python3 - "$root/signoff/amo_bank.toml" "$1" <<'EOF'
+import sys
+import tomllib
+
+with open(sys.argv[1], "rb") as config_file:
+    config = tomllib.load(config_file)
+bench = next(entry for entry in config["extra_bench"] if entry["top"] == "amo_bank_tb")
+print("\n".join(bench[sys.argv[2]]))
+EOF
+}
+
+# Collect the design's RTL and the bench files
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/designs/amo_bank.json")
+files="$files $(bench_list files)"
+runs=$(bench_list plusargs)
 
 echo "building the bank testbench in $build"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+cd "$root"
+verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique \
   --Mdir "$build/obj" --top-module amo_bank_tb -o amo_bank_tb \
-  $files "$root/tests/bank/amo_bank_tb.sv" > "$build/build.log" 2>&1
+  $files > "$build/build.log" 2>&1
 
+# Run each entry from the project root, as the sign-off command does
 status=0
-for seed in $seeds; do
-  echo "running seed $seed"
-  "$build/obj/amo_bank_tb" +seed="$seed" > "$build/seed_$seed.log" 2>&1 || true
-  grep -E "^(test|  |PASS|FAIL|ERROR|status|forwards|[0-9]+ responses)" "$build/seed_$seed.log" || true
-  grep -q "^PASS" "$build/seed_$seed.log" || status=1
-done
-
-for memory in 0 4 5; do
-  echo "running BIST with a fault in memory $memory"
-  "$build/obj/amo_bank_tb" +bist_only +fault_bank=0 +fault_memory="$memory" > "$build/fault_$memory.log" 2>&1 || true
-  expected=$(printf "%06d" "$(echo "obase=2; 2^$memory" | bc)")
-  if grep -q "^BIST fail $expected" "$build/fault_$memory.log"; then
-    echo "  fail flags $expected as expected"
-  else
-    echo "  FAIL: expected fail flags $expected"
-    grep "BIST fail" "$build/fault_$memory.log" || true
+total_start=$(date +%s.%N)
+while read -r plusargs; do
+  name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
+  log="$build/$name.log"
+  echo "running $plusargs"
+  start=$(date +%s.%N)
+  "$build/obj/amo_bank_tb" $plusargs +period_ns=1 > "$log" 2>&1 || true
+  end=$(date +%s.%N)
+  grep -E "^(test|  |ERROR)" "$log" | sed 's/^/  /' || true
+  last=$(grep -v "^- " "$log" | tail -n 1)
+  printf "  %s in %.2f s\n" "$last" "$(echo "$end - $start" | bc)"
+  if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
     status=1
   fi
-done
+done <<EOF
+$runs
+EOF
+total_end=$(date +%s.%N)
+printf "all runs in %.2f s\n" "$(echo "$total_end - $total_start" | bc)"
 
+if [ $status -eq 0 ]; then
+  echo "bank unit tests passed"
+else
+  echo "bank unit tests FAILED"
+fi
 exit $status
