@@ -28,3 +28,5 @@ saone_amo_06_slew_buffers,top,signoff,1.0,,5.1,,772,,fa259ab,2026-12-24,27 passe
 saone_amo_06_slew_buffers,top,flat,3.8,0.0,5.1,,,,b78487f,2026-12-24,flat timing on both levels' sign-off SPEFs; bank port registers +4.1 to +27.2 ps from the spine's at SS
 clean_rebuild_07,bank,signoff,3.8,,6.4,,0,,ca69c4c,2026-12-24,make signoff THREADS=8 from a fresh checkout; SIGNOFF PASS; netlists and views identical to amo_bank_06
 clean_rebuild_07,top,signoff,1.0,,5.1,0,772,,ca69c4c,2026-12-24,same run; SIGNOFF OPEN with only the drc tool rows; netlist and DEF identical to saone_amo_06; scripts pass
+signoff_08_survivors,bank,signoff,3.8,,6.4,,0,,8fa5f29,2026-12-24,layout of amo_bank_06; bank bench added as extra bench; mutants 30 of 30 and 20 of 20; SIGNOFF PASS
+signoff_08_survivors,top,signoff,1.0,,5.1,0,772,,8fa5f29,2026-12-24,layout of saone_amo_06; held-completion timing in the bench; mutants 30 of 30 and 20 of 20; SIGNOFF OPEN with only the drc tool rows

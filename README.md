@@ -8,12 +8,12 @@ The routed top level (run saone_amo_06, commit fa259ab, after the ECO stage): th
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 27 checks, run amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again (run saone_amo_06). The full `signoff` run on that layout passes 27 checks, setup (+1.0 ps at SS), hold (+5.1 ps at FF) and electrical included, and leaves only drc open. The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again with its version 1.6d), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, and the scan shift passes through all 92 chains. `signoff/pending` lists the two open rows. `make signoff` was run in one pass from a fresh checkout (run clean_rebuild_07, commit ca69c4c, 8 threads, about 4 hours) and rebuilt both levels bit for bit, with SIGNOFF PASS for the bank and only the drc tool rows open at the top. The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 28 checks, run signoff_08 on the layout of amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again (run saone_amo_06). The full `signoff` run on that layout passes 29 checks, setup (+1.0 ps at SS), hold (+5.1 ps at FF) and electrical included, and leaves only drc open (run signoff_08). The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again in two runs with its version 1.6d), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, and the scan shift passes through all 92 chains. `signoff/pending` lists the two open rows. `make signoff` was run in one pass from a fresh checkout (run clean_rebuild_07, commit ca69c4c, 8 threads, about 4 hours) and rebuilt both levels bit for bit, with SIGNOFF PASS for the bank and only the drc tool rows open at the top. The RTL is frozen at commit 286ddfb.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | amo_bank_06 | 6c55bed |
-| top sign-off | SIGNOFF PASS | FAIL: 27 passed; drc open on a fault of the command (`tool:` rows) | saone_amo_06 | fa259ab |
+| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | signoff_08 | 8fa5f29 |
+| top sign-off | SIGNOFF PASS | FAIL: 29 passed; drc open on a fault of the command (`tool:` rows) | signoff_08 | 8fa5f29 |
 | top setup and hold, every mode | no negative slack | setup +1.0 ps at SS, hold +5.1 ps at FF | saone_amo_06 | fa259ab |
 | top slew, capacitance, fanout | Liberty limits | no pin over (5 over the 320 ps slew limit before the slew buffers) | saone_amo_06 | fa259ab |
 | flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +5.1 ps at FF | flat-timing | b78487f |
@@ -36,12 +36,12 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 | channels between banks | at most 12 um | 5.44 um on the routed top | check-floorplan-top-final | fa259ab |
 | memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
 | SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) and 0% of the top's 31,181 cells | vt-share | 6c55bed, fa259ab |
-| RTL coverage | 90% lines and branches | 98.8% and 98.7% | CI | 7132847 |
-| mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20, bank 30 of 30 and 19 of 20 | CI | 29bf364 |
+| RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | signoff_08 | 8fa5f29 |
+| mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 20 of 20, bank 30 of 30 and 20 of 20 | signoff_08 | 8fa5f29 |
 
 Known weaknesses:
 
-- One mutant survives at the top: with `replay_wait` stuck low in the bank, a completion held behind a walk and the requests after it are answered about two cycles earlier, with the same data, order and wakes. The specification fixes no timing there, so no test of the ports can catch it.
+- One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. Outside the command, the bank bench was built by hand on the synthesized and final bank netlists that the command's gatesim check wrote, and its 9 runs passed from three random starts and from all ones. No make target repeats that.
 - The margins are thin: top setup +1.0 ps, bank setup +3.8 ps and hold +6.4 ps, top and flat hold +5.1 ps, top IR drop 2.40% of 2.5% on VDD, top port register skew 48.7 ps of 50 ps at SS, and bank 3's port registers 27.2 ps from the spine's of the 30 allowed. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
 - About 3,000 hold buffers sit on the scan inputs of the spine's response and wake buffers, because the spine's chains are stitched by location across differently gated clock branches.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds.
@@ -53,7 +53,8 @@ You need the tools of an ASAP7 OpenROAD flow: OpenROAD-flow-scripts (`FLOW_HOME`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, the four-state check, the bank's flow through placement with its floorplan, chain and scan-shift checks, and early sign-off of both levels |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the unit benches, the four-state check, the bank's flow through placement with its floorplan, chain and scan-shift checks, and early sign-off of both levels |
+| `make unit` | the unit benches of the bank (also an extra bench of the bank's sign-off), the spine and the BIST controller |
 | `make bank-place` | bank synthesis, floorplan, grid, scan and placement into `build/amo_bank/` |
 | `make top-place` | top synthesis, floorplan, grid, scan and placement into `build/saone_amo/` |
 | `make bank` | the bank through clock tree, routing, fill, GDS and its LEF and Liberty views |
