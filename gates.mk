@@ -14,6 +14,13 @@ bist-netlist:
 bist-netlist-selftest:
 	python3 tests/gates/run_bist_netlist.py $(GATES_ARGS) --selftest
 
+# Bank bench on the bank's final netlist, from all ones and from a random start
+# The self-test holds one BIST fail flag at 0 at the bank's port, and its fault run must fail.
+.PHONY: bank-netlist
+bank-netlist:
+	python3 tests/gates/run_bank_netlist.py --bank $(BANK_BUILD)/6_final.odb --threads $(THREADS)
+	python3 tests/gates/run_bank_netlist.py --bank $(BANK_BUILD)/6_final.odb --threads $(THREADS) --selftest
+
 # Flat timing across the hierarchy
 # CORNER in a SPEF path stands for the corner short name, SS or FF. FLAT_OPTIONS takes
 # --no-parasitics and --ideal-clocks for layouts that are not routed yet.

@@ -21,7 +21,7 @@ signoff-scripts: signoff-top
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory scan-shift-bank scan-shift-top
 	$(MAKE) --no-print-directory bist-netlist GATES_TOP_NETLIST=build/saone_amo/6_final.odb GATES_BANK_NETLIST=$(BANK_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory flat-timing vt-share memory-pads read-paths check-floorplan-top-final
+	$(MAKE) --no-print-directory bank-netlist flat-timing vt-share memory-pads read-paths check-floorplan-top-final
 
 # Collect the hand-off views of both levels
 handoff: bank top top-views

@@ -43,4 +43,9 @@ The top's drc was run again with the command at version 1.6d, on its own and in 
 What failed or went unchecked
 -----------------------------
 
-The command counts an extra bench for coverage and mutants but runs it in neither its bench nor its gatesim check, and its note says that at a release only the design's own bench binds, which catches 19 of the bank's 20 control mutants. The bank bench was run on the bank's synthesized and final netlists outside the command (9 runs from three random starts and from all ones, all passing), not by ``signoff``.
+The command counts an extra bench for coverage and mutants but runs it in neither its bench nor its gatesim check, and its note says that at a release only the design's own bench binds, which catches 19 of the bank's 20 control mutants. The bank bench was therefore run on the bank's netlists outside the command. ``make bank-netlist``, now part of ``make signoff``, runs its 9 entries on the final netlist of run amo_bank_06 from all ones and from a random start, and all 18 pass. Its self-test holds ``bist_fail[0]`` at 0 at the bank's port, and the fault run on memory 0 then fails from both starts.
+
+::
+
+   gates: 18 passed, 0 failed, 86 s in all
+   gates: self-test PASS, the cut fail flag was caught

@@ -169,10 +169,10 @@ def cut_fail_flag(bank_text, memory):
     return bank_text[:header_end] + before + declaration.group(0) + wire + after
 
 
-def build(sources, folder, threads, log):
+def build(sources, folder, threads, log, top="saone_amo_tb"):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique",
-               "-j", str(threads), "--top-module", "saone_amo_tb", "--Mdir", folder, "-o", "bench"] + sources
+               "-j", str(threads), "--top-module", top, "--Mdir", folder, "-o", "bench"] + sources
     print(f"gates: building the bench on the netlists in {folder} with {threads} threads")
     start = time.time()
     with open(log, "w") as handle:

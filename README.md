@@ -41,7 +41,7 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 
 Known weaknesses:
 
-- One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. Outside the command, the bank bench was built by hand on the synthesized and final bank netlists that the command's gatesim check wrote, and its 9 runs passed from three random starts and from all ones. No make target repeats that.
+- One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 9 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
 - The margins are thin: top setup +1.0 ps, bank setup +3.8 ps and hold +6.4 ps, top and flat hold +5.1 ps, top IR drop 2.40% of 2.5% on VDD, top port register skew 48.7 ps of 50 ps at SS, and bank 3's port registers 27.2 ps from the spine's of the 30 allowed. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
 - About 3,000 hold buffers sit on the scan inputs of the spine's response and wake buffers, because the spine's chains are stitched by location across differently gated clock branches.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds.
@@ -58,7 +58,7 @@ You need the tools of an ASAP7 OpenROAD flow: OpenROAD-flow-scripts (`FLOW_HOME`
 | `make bank-place` | bank synthesis, floorplan, grid, scan and placement into `build/amo_bank/` |
 | `make top-place` | top synthesis, floorplan, grid, scan and placement into `build/saone_amo/` |
 | `make bank` | the bank through clock tree, routing, fill, GDS and its LEF and Liberty views |
-| `make signoff` | both levels to GDS, the `signoff` command on each, then the project's own scripts (four-state check, scan shift of the bank and of the assembled top, netlist BIST, flat timing with the bank interface clocks, SLVT share, memory pad markers, memory read paths, floorplan check of the routed top) |
+| `make signoff` | both levels to GDS, the `signoff` command on each, then the project's own scripts (four-state check, scan shift of the bank and of the assembled top, netlist BIST, the bank bench on the bank's final netlist, flat timing with the bank interface clocks, SLVT share, memory pad markers, memory read paths, floorplan check of the routed top) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff/` |
 | `make model` | the Murphi models of the bank's messages and pipeline (outside CI) |
 | `tests/xcheck/run.sh` | the four-state reset check in Icarus |
