@@ -23,11 +23,12 @@ ci-function-top:
 ci-function-bank:
 	signoff run signoff/amo_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/amo_bank -j $(THREADS)
 
-# Run the unit benches of the bank, the spine and the BIST controller
+# Run the unit benches of the bank, the spine and the BIST controller, then each on a copy with one line broken
 unit:
 	tests/bank/run.sh
 	tests/spine/run.sh
 	THREADS=$(THREADS) tests/bist/run_tests.sh
+	python3 tests/unit_selftest.py
 
 # Check four-state reset values, and that the check fails on a broken copy
 ci-xcheck:

@@ -54,7 +54,7 @@ You need the tools of an ASAP7 OpenROAD flow: OpenROAD-flow-scripts (`FLOW_HOME`
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, the unit benches, the four-state check, the bank's flow through placement with its floorplan, chain and scan-shift checks, and early sign-off of both levels |
-| `make unit` | the unit benches of the bank (also an extra bench of the bank's sign-off), the spine and the BIST controller |
+| `make unit` | the unit benches of the bank (also an extra bench of the bank's sign-off), the spine and the BIST controller, and a self-test in which each must fail on a copy of the RTL with one line broken |
 | `make bank-place` | bank synthesis, floorplan, grid, scan and placement into `build/amo_bank/` |
 | `make top-place` | top synthesis, floorplan, grid, scan and placement into `build/saone_amo/` |
 | `make bank` | the bank through clock tree, routing, fill, GDS and its LEF and Liberty views |
