@@ -31,3 +31,6 @@ clean_rebuild_07,top,signoff,1.0,,5.1,0,772,,ca69c4c,2026-12-24,same run; SIGNOF
 signoff_08_survivors,bank,signoff,3.8,,6.4,,0,,8fa5f29,2026-12-24,layout of amo_bank_06; bank bench added as extra bench; mutants 30 of 30 and 20 of 20; SIGNOFF PASS
 signoff_08_survivors,top,signoff,1.0,,5.1,0,772,,8fa5f29,2026-12-24,layout of saone_amo_06; held-completion timing in the bench; mutants 30 of 30 and 20 of 20; SIGNOFF OPEN with only the drc tool rows
 signoff_09_memory_lef,top,drc,,,,,772,,822f4f1,2026-12-24,drc alone with the memories' LEF named in the top's configuration; same 768 M4.W.3 and 4 M4.S.2 markers
+signoff_09_memory_lef,top,drc,,,,,494,,822f4f1,2026-12-24,drc alone with --seed 1 on the GDS of saone_amo_06; only the memory pad rules fail, every marker inside a memory
+signoff_09_memory_lef,top,drc,,,,,804,,822f4f1,2026-12-24,drc alone with --seed 2 on the GDS of saone_amo_06; only the memory pad rules fail, every marker inside a memory
+signoff_09_memory_lef,top,drc,,,,,768,,822f4f1,2026-12-24,drc alone with --seed 3 on the GDS of saone_amo_06; only the memory pad rules fail, every marker inside a memory

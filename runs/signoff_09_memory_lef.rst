@@ -1,5 +1,5 @@
-signoff 09: the top's drc with the memories' LEF named
-=======================================================
+signoff 09: the top's drc with the memories' LEF named, and other windows
+=========================================================================
 
 The top's drc still reads 768 M4.W.3 and 4 M4.S.2 markers on the via pads of the bank's memory grid, because it takes the kit's memories inside the bank's GDS as empty cells. The bank's own drc takes the memories' LEF pins and passes. This run tried whether the top's configuration, and not the command, left the pins out.
 
@@ -29,7 +29,41 @@ A copy of ``signoff/saone_amo.toml`` named the kit's LEF of ``fakeregfile_128x64
 
 The markers are the same ones in the same places, so naming the LEF does not reach the memories one level down. The configuration was not changed, since the key made no difference, and the two ``tool:`` rows in ``signoff/pending`` stay open. ``make memory-pads`` still stands in for them.
 
+Other windows
+-------------
+
+The command checks a die of this size on 106 of its 529 windows of 10 um. Three more draws (``--seed 1`` to ``3``, 6 cores each, about 20 minutes each) ran the deck on other windows of the same GDS with the top's committed configuration. No rule other than the two memory pad rules failed in any draw, and ``make memory-pads`` placed every marker of each draw inside a memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - M4.W.3
+     - M4.S.2
+     - inside a memory
+     - outside
+   * - default
+     - 768
+     - 4
+     - 772
+     - 0
+   * - seed 1
+     - 494
+     - 0
+     - 494
+     - 0
+   * - seed 2
+     - 800
+     - 4
+     - 804
+     - 0
+   * - seed 3
+     - 764
+     - 4
+     - 768
+     - 0
+
 What went unchecked
 -------------------
 
-Only drc ran. The layout is that of run saone_amo_06, and the 423 windows that the command did not draw were not checked at the top.
+Only drc ran, on the layout of run saone_amo_06. The command does not list the windows it drew, so how many of the 529 windows the four draws covered together is not known, and the rest of the top was not checked for DRC.

@@ -8,7 +8,7 @@ The routed top level (run saone_amo_06, commit fa259ab, after the ECO stage): th
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 28 checks, run signoff_08 on the layout of amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again (run saone_amo_06). The full `signoff` run on that layout passes 29 checks, setup (+1.0 ps at SS), hold (+5.1 ps at FF) and electrical included, and leaves only drc open (run signoff_08). The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again in two runs with its version 1.6d), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, and the scan shift passes through all 92 chains. `signoff/pending` lists the two open rows. `make signoff` was run in one pass from a fresh checkout (run clean_rebuild_07, commit ca69c4c, 8 threads, about 4 hours) and rebuilt both levels bit for bit, with SIGNOFF PASS for the bank and only the drc tool rows open at the top. The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 28 checks, run signoff_08 on the layout of amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again (run saone_amo_06). The full `signoff` run on that layout passes 29 checks, setup (+1.0 ps at SS), hold (+5.1 ps at FF) and electrical included, and leaves only drc open (run signoff_08). The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again in three runs with its version 1.6d, one of them with the memories' LEF named in the top's configuration), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. Three more draws of the top's DRC windows (run signoff_09) failed on the same two memory pad rules only, with every marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, and the scan shift passes through all 92 chains. `signoff/pending` lists the two open rows. `make signoff` was run in one pass from a fresh checkout (run clean_rebuild_07, commit ca69c4c, 8 threads, about 4 hours) and rebuilt both levels bit for bit, with SIGNOFF PASS for the bank and only the drc tool rows open at the top. The RTL is frozen at commit 286ddfb.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ Known weaknesses:
 - One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 9 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
 - The margins are thin: top setup +1.0 ps, bank setup +3.8 ps and hold +6.4 ps, top and flat hold +5.1 ps, top IR drop 2.40% of 2.5% on VDD, top port register skew 48.7 ps of 50 ps at SS, and bank 3's port registers 27.2 ps from the spine's of the 30 allowed. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
 - About 3,000 hold buffers sit on the scan inputs of the spine's response and wake buffers, because the spine's chains are stitched by location across differently gated clock branches.
-- Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds.
+- Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows, and the command does not list which, so part of the top has not been checked for DRC.
 - The Murphi pipeline model covers fetch-add and arrivals; swap, compare-swap and setup run only behind a switch that does not finish within five minutes.
 
 ## Using the repository
