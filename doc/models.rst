@@ -6,15 +6,17 @@ Both describe one bank at the smallest size at which requests collide. The
 message model follows requests, responses, wakes and credits between the spine
 and a bank. The pipeline model follows the bank RTL cycle by cycle, with the
 queue and its replay, the forward selects, the barrier table, the free map and
-the walk. Both are checked exhaustively with rumur.
+the walk. Both are checked exhaustively with rumur, the pipeline model in three
+configurations.
 
 Running the models
 ------------------
 
-You run both with ``make model`` from the repository root. The target
-generates the verifiers in ``build/models/``, compiles them with
-``gcc -O2 -mcx16`` and runs them with 3 threads. It fails when either model
-reports an error, and prints the trace of the first error found.
+You run all four checks with ``make model`` from the repository root. The
+target generates the verifiers in ``build/models/``, compiles them with
+``gcc -O2 -mcx16`` and runs them with 3 threads, one after the other. It fails
+when any of them reports an error, and prints the trace of the first error
+found.
 
 ``make model-faults`` sets each of the constants in the table below to false
 in a copy of its model and expects a counterexample. It fails if a copy
@@ -31,16 +33,27 @@ passes.
    * - ``amo_messages``
      - 7,902,861
      - 27,275,224
-     - 122 s
+     - 110 s
      - no error
    * - ``amo_pipeline``
      - 1,272,485
      - 8,518,312
-     - 207 s
+     - 230 s
+     - no error
+   * - ``amo_pipeline_all``
+     - 500,851
+     - 7,338,256
+     - 102 s
+     - no error
+   * - ``amo_pipeline_credit``
+     - 564,915
+     - 5,353,120
+     - 80 s
      - no error
 
 The times include the liveness proofs and were measured with 3 threads on a
-shared machine. Without its liveness property the pipeline model takes 54 s.
+shared machine. Without their liveness property the three pipeline runs take
+54 s, 26 s and 20 s.
 
 .. list-table:: Counterexamples with a fix removed
    :header-rows: 1
@@ -57,6 +70,9 @@ shared machine. Without its liveness property the pipeline model takes 54 s.
    * - ``REFUND_CREDITS``
      - ``amo_pipeline``
      - response credits conserved
+   * - ``WRITE_BACK_FORWARD``
+     - ``amo_pipeline_all``
+     - atomic used an unknown or stale operand
    * - ``RESERVE_ENTRIES``
      - ``amo_messages``
      - reservations never over-commit
@@ -151,12 +167,13 @@ Pipeline model
 ``models/amo_pipeline.m`` holds the issue, read, operand, result and
 write-back registers, the response credit counter, the queue entries that an
 operation keeps until it passes cycle 7, with their held and replay counters,
-and ``replay_wait``. It also holds two words and one barrier table row, a
-waiter list of three entries, the free map with ``free_entry``, the reservation
-total and the walk registers of ``amo_barrier``. Every rule is one clock cycle.
+and ``replay_wait``. It also holds the words, one barrier table row, the waiter
+list, the free map with ``free_entry``, the reservation total and the walk
+registers of ``amo_barrier``. Every rule is one clock cycle.
 In it the queue head offers a replayed entry when one is due, and otherwise a
-fresh operation or nothing (an empty queue), and a wake credit is or is not
-available. The memories return an unknown value for a read and write of one
+fresh operation or nothing (an empty queue), a wake credit is or is not
+available, and the spine does or does not take an answer from its response
+buffer. The memories return an unknown value for a read and write of one
 row in the same cycle, and so do entries that the walk has freed. Using such a
 value is an error.
 
@@ -164,30 +181,58 @@ value is an error.
    :header-rows: 1
 
    * - item
-     - model
+     - ``amo_pipeline``
+     - ``amo_pipeline_all``
+     - ``amo_pipeline_credit``
      - design
+   * - operations
+     - fetch-add, arrival
+     - fetch-add, swap, compare-swap, arrival, setup
+     - fetch-add, swap, compare-swap, arrival, setup
+     - the same and two bad-request codes
    * - words
      - 2
+     - 1
+     - 1
      - 512 per bank
    * - barrier table rows
+     - 1
+     - 1
      - 1
      - 64 per bank
    * - waiter entries and reservation limit
      - 3
+     - 1
+     - 1
      - 128
    * - targets
      - 0 to 4
+     - 0 to 2
+     - 0 to 2
      - 0 to 255
    * - generations
+     - modulo 2
+     - modulo 2
      - modulo 2
      - modulo 256
    * - word values
      - 0 to 3
+     - 0 to 3
+     - 0 to 3
      - 64 bits
    * - response credits
      - 8
+     - 8
+     - 4
      - ``RSP_BUFFER_DEPTH``
+   * - answers held by the spine
+     - none
+     - none
+     - any number, for any time
+     - while ``rsp_ready`` is low or other banks are served
    * - replay entries
+     - 4
+     - 4
      - 4
      - 4
 
@@ -195,10 +240,16 @@ A sequential reference performs each operation when it passes cycle 7 and
 checks its response and the value it writes. The checker gives every
 operation, when it first leaves the queue, the number of older operations not
 yet answered, and the one passing cycle 7 must have none. This catches an
-operation that is answered twice, lost or answered out of order. The response
-credits in the counter, in the pipeline and on their way back must add up to
-``RSP_BUFFER_DEPTH``, and the spine returns each credit in the cycle after the
-response.
+operation that is answered twice, lost or answered out of order.
+
+The response credits in the counter, in the pipeline, in the response buffer of
+the spine and on their way back must add up to ``RSP_BUFFER_DEPTH``. The spine
+takes at most one answer a cycle from its buffer and returns its credit in the
+next cycle. With the constant ``HOLD_CREDITS`` false it takes every answer in
+the cycle it arrives, so no more than five credits are out and issue never
+waits for one. With ``HOLD_CREDITS`` true it can leave any answer in the
+buffer for any number of cycles, as it does while ``rsp_ready`` is low, and
+the counter can run empty with an operation at the queue head.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -216,9 +267,18 @@ response.
    * - no waiter entry leaked
      - free entries, stored waiters and entries the walk still holds add up to the list size
    * - response credits
-     - counter, pipeline and returning credits add up to the buffer depth
+     - counter, pipeline, answers in the spine buffer and returning credits add up to the buffer depth
+   * - replay never waits for a credit
+     - the counter holds at least one credit for each entry due for replay
    * - no deadlock
      - liveness: from every state the bank can drain its queue, end the walk and send every wake
+
+Rumur checks a liveness property by finding, from every state, a path to a
+state that satisfies it. Wake credits, held answers and fresh operations are
+free choices, so that path can be one on which the spine returns every credit
+and sends nothing more. The property therefore shows that no state leaves the
+bank stuck when the spine returns its credits, but not that every run on which
+it returns them drains.
 
 .. list-table:: Forward sources
    :header-rows: 1
@@ -239,17 +299,44 @@ response.
 The matches are registered with the issued operation and turned into one-hot
 selects, as in ``amo_hazard``, and more than one select at a time is an error.
 The barrier table row uses the same selects as a word. Data are 2 bits wide and
-added modulo 4. The result and write-back registers of an operation that did
-not pass cycle 7 hold unknown values, so an operation that forwards from a
-cancelled one fails.
+added modulo 4. A swap writes 0, and a compare-swap writes 3 when the word
+is 1. The result and write-back registers of an operation that did not pass
+cycle 7 hold unknown values, so an operation that forwards from a cancelled
+one fails.
 
-The model issues fetch-add and arrivals only. Swap, compare-swap and setup use
-the same forward paths, but with them the state space grows past the
-five-minute limit, so they are behind the constant ``ALL_OPERATIONS``, which
-is false. The barrier row is set up before reset ends, once for each target
-from 0 to 4. Target 4 with three waiter entries gives lists of three waiters,
-so the walk follows a skip pointer, and arrivals during a walk can find no
-free entry.
+The model is checked in three configurations from the one source file. In all
+of them, the barrier row is set up before reset ends, once for each target,
+and the liveness property is checked.
+
+``amo_pipeline`` issues fetch-add and arrivals only, because the constant
+``ALL_OPERATIONS`` is false in the source. Target 4 with three waiter entries
+gives lists of three waiters, so the walk follows a skip pointer, and arrivals
+during a walk can find no free entry. Swap, compare-swap and setup at these
+sizes take the state space well past the five-minute limit.
+
+``amo_pipeline_all`` also issues swap, compare-swap and setup, with setup
+targets from 0 to 2. ``make model`` generates it as
+``build/models/amo_pipeline_all.m`` by setting ``ALL_OPERATIONS`` to true and
+cutting the sizes in the table above, which are listed in ``models/model.mk``.
+It checks the forwarding of every operation at every distance, and setups
+against stored waiters, walks and cancels. An arrival during a walk finds no
+free entry until the walk has read the entry. With a single word the run never
+compares two different words at the queue head, and with target 2 and one
+waiter entry a list holds one waiter, so the walk never follows a skip
+pointer. These two cases are covered by ``amo_pipeline`` for fetch-add and
+arrivals only. With targets up to 3 and two waiter entries the run reaches
+3,426,852 states in 198 s even without its liveness property.
+
+``amo_pipeline_credit`` has the sizes of ``amo_pipeline_all`` with
+``HOLD_CREDITS`` true and four response credits, and is generated in the same
+way as ``build/models/amo_pipeline_credit.m``. Four credits let a cancel catch
+the operations in cycles 5 to 7 together with the one leaving the queue head,
+but they allow no more than four operations in the pipeline. Streams without a
+bubble at the full buffer depth are covered by the other two runs. With held
+answers and eight credits the run reaches 4,653,235 states in 361 s without
+its liveness property, and with six credits 2,649,843 states in 173 s. The run
+reaches an empty counter with a fetch-add at the queue head after four
+fetch-adds, and a queue head that ignores the counter fails there.
 
 The following are left out of the pipeline model:
 
@@ -260,6 +347,9 @@ The following are left out of the pipeline model:
   credits, because a fresh head is chosen afresh in every cycle and the RTL
   keeps at most ``QUEUE_DEPTH`` fresh entries
 - the wake credit counter, whose place is taken by a free choice in every cycle
+- the input register of the response credit pin, so a credit reaches the
+  counter one cycle sooner than in the RTL, and later returns are covered only
+  with ``HOLD_CREDITS`` true
 - the response and wake ports, the four word memories (one memory of two rows
   stands for them), BIST, the clear pass and reset
 
@@ -305,6 +395,14 @@ Cancelled operations return their credits
    Without the refund (``REFUND_CREDITS`` false), two back-to-back target-1
    arrivals lose one response credit at the first cancel, and up to three at
    each later one. The bank then stops issuing once the credits run out.
+
+A replay never waits for a credit
+   The credits of the cancelled operations are refunded, and no fresh
+   operation leaves the queue while an entry is due for replay. The counter
+   therefore holds at least one credit for each due entry, even when the spine
+   holds every answer, and only fresh operations wait at the queue head for a
+   credit. With the credit check removed for replayed entries only,
+   ``amo_pipeline_credit`` explores exactly the same states as with it.
 
 Four replay entries
    An operation keeps its queue entry until it passes cycle 7, and a cancel

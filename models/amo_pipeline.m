@@ -19,6 +19,10 @@ const
   -- Also issue swap, compare-swap and setup, which runs far past five minutes
   ALL_OPERATIONS: false;
 
+  -- Let the spine keep answers in its buffer for any number of cycles
+  HOLD_CREDITS: false;
+  HOLD_CHOICE: HOLD_CREDITS ? 1 : 0;
+
 type
   row_t: 0..WORD_ROWS - 1;
   value_t: 0..VALUES - 1;
@@ -81,6 +85,7 @@ var
   issue_offset: held_t;
   replay_wait: boolean;
   rsp_credits: credit_t;
+  rsp_held: credit_t;
   credit_return: boolean;
 
   -- Issue registers
@@ -313,6 +318,7 @@ ruleset initial: count_t do
     issue_offset := 0;
     replay_wait := false;
     rsp_credits := RSP_BUFFER_DEPTH;
+    rsp_held := 0;
     credit_return := false;
 
     issue_valid := false;
@@ -376,11 +382,13 @@ ruleset initial: count_t do
 end;
 
 -- One clock cycle. Unless an entry is due for replay, the queue head offers a
--- fresh operation or nothing, and a wake credit may or may not be there.
-ruleset fresh: boolean; kind: kind_t; row: row_t; operand_choice: operand_t; credit: boolean do
+-- fresh operation or nothing, a wake credit may or may not be there, and the
+-- spine may or may not take an answer from its buffer.
+ruleset fresh: boolean; kind: kind_t; row: row_t; operand_choice: operand_t; credit: boolean; hold: 0..HOLD_CHOICE do
   rule "clock"
     offered(fresh, kind, row, operand_choice)
     & (credit | !(first_pending | walk_remaining != 0))
+    & (hold = 0 | rsp_held != 0 | result_valid)
   ==>
   var head: operation_t;
   var head_valid: boolean;
@@ -690,7 +698,7 @@ ruleset fresh: boolean; kind: kind_t; row: row_t; operand_choice: operand_t; cre
       undefine walk_generation;
     endif;
 
-    -- Response credits, returned by the spine as soon as the answer leaves
+    -- Response credits, one returned a cycle for an answer the spine takes
     refund := 0;
     if stall & REFUND_CREDITS then
       refund := 1;
@@ -708,7 +716,8 @@ ruleset fresh: boolean; kind: kind_t; row: row_t; operand_choice: operand_t; cre
       rsp_credits := rsp_credits + 1;
     endif;
     rsp_credits := rsp_credits + refund;
-    credit_return := result_valid;
+    credit_return := hold = 0 & (rsp_held != 0 | result_valid);
+    rsp_held := rsp_held + (result_valid ? 1 : 0) - (credit_return ? 1 : 0);
 
     -- Answer in order
     if retire then
@@ -842,8 +851,12 @@ end;
 invariant "response credits conserved"
   rsp_credits
   + (issue_valid ? 1 : 0) + (read_valid ? 1 : 0) + (operand_valid ? 1 : 0)
-  + (result_valid ? 1 : 0) + (credit_return ? 1 : 0)
+  + (result_valid ? 1 : 0) + rsp_held + (credit_return ? 1 : 0)
   = RSP_BUFFER_DEPTH;
+
+-- Every cancelled operation got its credit back, and no fresh one issues ahead of a replay
+invariant "a replay never waits for a credit"
+  replay_count <= rsp_credits;
 
 invariant "queue holds every operation not yet answered"
   held_count = outstanding

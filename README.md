@@ -45,7 +45,7 @@ Known weaknesses:
 - The margins are thin: top setup +1.0 ps, bank setup +3.8 ps and hold +6.4 ps, top and flat hold +5.1 ps, top IR drop 2.40% of 2.5% on VDD, top port register skew 48.7 ps of 50 ps at SS, and bank 3's port registers 27.2 ps from the spine's of the 30 allowed. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
 - About 3,000 hold buffers sit on the scan inputs of the spine's response and wake buffers, because the spine's chains are stitched by location across differently gated clock branches.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows, and the command does not list which, so part of the top has not been checked for DRC.
-- The Murphi pipeline model covers fetch-add and arrivals; swap, compare-swap and setup run only behind a switch that does not finish within five minutes.
+- The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
 
 ## Using the repository
 
