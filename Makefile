@@ -59,6 +59,7 @@ $(BANK_BUILD)/3_place.hash: $(BANK_BUILD)/3_global_place.odb $(BANK_FLOW)/place.
 $(BANK_BUILD)/4_cts.hash: $(BANK_BUILD)/3_place.odb $(BANK_FLOW)/cts.tcl $(BANK_BACKEND)
 $(BANK_BUILD)/5_1_grt.hash: $(BANK_BUILD)/4_cts.odb $(BANK_FLOW)/global_route.tcl $(BANK_BACKEND)
 $(BANK_BUILD)/5_2_route.hash: $(BANK_BUILD)/5_1_grt.odb $(BANK_FLOW)/detail_route.tcl $(BANK_BACKEND)
+$(BANK_BUILD)/5_2_extract.hash: $(BANK_BUILD)/5_2_route.odb $(BANK_FLOW)/extract.tcl $(BANK_COMMON)
 $(BANK_BUILD)/5_3_eco.hash: $(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/5_2_route.spef $(BANK_FLOW)/eco.tcl $(BANK_BACKEND)
 $(BANK_BUILD)/5_4_fill.hash: $(BANK_BUILD)/5_3_eco.odb $(BANK_FLOW)/fill.tcl $(BANK_BACKEND)
 $(BANK_BUILD)/6_final.hash: $(BANK_BUILD)/5_4_fill.odb $(BANK_FLOW)/final.tcl $(BANK_BACKEND)
@@ -110,7 +111,9 @@ $(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/5_1_grt.hash
 $(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_2_route.hash
 	$(call bank_stage,detail_route,5_2_route)
 
-$(BANK_BUILD)/5_2_route.spef: $(BANK_BUILD)/5_2_route.odb $(BANK_FLOW)/extract.tcl
+# Extract only when the routed database or the script changes
+# The SPEF's header carries the date of extraction, and the ECO stage hashes the SPEF.
+$(BANK_BUILD)/5_2_route.spef: $(BANK_BUILD)/5_2_extract.hash
 	$(call bank_stage,extract,5_2_extract,EXTRACT_SOURCE=5_2_route)
 
 $(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_3_eco.hash

@@ -14,7 +14,11 @@ signoff: signoff-bank signoff-top signoff-scripts
 signoff-bank: bank
 	signoff run signoff/amo_bank.toml --out build/signoff/amo_bank -j $(THREADS)
 
-signoff-top: signoff-bank top
+# Build the top in a make of its own once the bank is done
+# The top's stage stamps name the bank's views when make reads the makefiles. Read before the bank's views
+# exist, they would name the provisional ones, and the next make would redo the top from synthesis.
+signoff-top: signoff-bank
+	$(MAKE) --no-print-directory top
 	signoff run signoff/saone_amo.toml --out build/signoff/saone_amo -j $(THREADS)
 
 signoff-scripts: signoff-top
@@ -24,7 +28,8 @@ signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory bank-netlist flat-timing vt-share memory-pads read-paths check-floorplan-top-final
 
 # Collect the hand-off views of both levels
-handoff: bank top top-views
+handoff: bank
+	$(MAKE) --no-print-directory top top-views
 	@mkdir -p $(HANDOFF)
 	cp $(BANK_BUILD)/6_final.gds $(HANDOFF)/amo_bank.gds
 	cp build/amo_bank/abstract/amo_bank.lef $(HANDOFF)/amo_bank.lef
