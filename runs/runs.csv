@@ -36,3 +36,5 @@ signoff_09_memory_lef,top,drc,,,,,804,,822f4f1,2026-12-24,drc alone with --seed 
 signoff_09_memory_lef,top,drc,,,,,768,,822f4f1,2026-12-24,drc alone with --seed 3 on the GDS of saone_amo_06; only the memory pad rules fail, every marker inside a memory
 clean_rebuild_09,bank,signoff,3.8,,6.4,,0,,841b002,2026-12-25,make signoff THREADS=8 from a fresh checkout; SIGNOFF PASS; netlists and views identical to amo_bank_06
 clean_rebuild_09,top,signoff,1.0,,5.1,0,772,,841b002,2026-12-25,same run; SIGNOFF OPEN with only the drc tool rows; scripts pass; stopped when the last script started the top again from synthesis (stale stage stamps)
+clean_rebuild_10,bank,signoff,3.8,,6.4,,0,,695560e,2026-12-25,make signoff THREADS=8 from a fresh checkout in 3 h 44 min; SIGNOFF PASS; final netlist identical to amo_bank_06
+clean_rebuild_10,top,signoff,1.0,,5.1,0,772,,695560e,2026-12-25,same run; each stage once; SIGNOFF OPEN with only the drc tool rows; every script passes; final netlist and DEF identical to saone_amo_06

@@ -8,7 +8,7 @@ The routed top level (run saone_amo_06, commit fa259ab, after the ECO stage): th
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 28 checks, run signoff_08 on the layout of amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again (run saone_amo_06). The full `signoff` run on that layout passes 29 checks, setup (+1.0 ps at SS), hold (+5.1 ps at FF) and electrical included, and leaves only drc open (run signoff_08). The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again in three runs with its version 1.6d, one of them with the memories' LEF named in the top's configuration), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. Three more draws of the top's DRC windows (run signoff_09) failed on the same two memory pad rules only, with every marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, and the scan shift passes through all 92 chains. `signoff/pending` lists the two open rows. `make signoff` was run in one pass from a fresh checkout (run clean_rebuild_07, commit ca69c4c, 8 threads, about 4 hours) and rebuilt both levels bit for bit, with SIGNOFF PASS for the bank and only the drc tool rows open at the top. A second such run at commit 841b002 (run clean_rebuild_09) gave the same layouts, verdicts and script results, but its last script started to build the top again, because make had stamped the top's stages before the bank's views existed. `make signoff` now builds the top in a make of its own after the bank, and the bank's extraction is stamped by content. Both fixes were checked on a copy of the cached build, but no full `make signoff` has run with them. The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 28 checks, run signoff_08 on the layout of amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again (run saone_amo_06). The full `signoff` run on that layout passes 29 checks, setup (+1.0 ps at SS), hold (+5.1 ps at FF) and electrical included, and leaves only drc open (run signoff_08). The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again in three runs with its version 1.6d, one of them with the memories' LEF named in the top's configuration), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. Three more draws of the top's DRC windows (run signoff_09) failed on the same two memory pad rules only, with every marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, and the scan shift passes through all 92 chains. `signoff/pending` lists the two open rows. `make signoff` was run in one pass from a fresh checkout (run clean_rebuild_07, commit ca69c4c, 8 threads, about 4 hours) and rebuilt both levels bit for bit, with SIGNOFF PASS for the bank and only the drc tool rows open at the top. A second such run at commit 841b002 (run clean_rebuild_09) gave the same layouts, verdicts and script results, but its last script started to build the top again, because make had stamped the top's stages before the bank's views existed. `make signoff` now builds the top in a make of its own after the bank, and the bank's extraction is stamped by content. With both fixes, a third such run at commit 695560e (run clean_rebuild_10, 3 hours 44 minutes) ran each stage once, gave the same layouts and verdicts, and passed every script. The RTL is frozen at commit 286ddfb.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
