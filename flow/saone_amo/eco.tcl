@@ -76,9 +76,10 @@ global_connect
 
 # Repair slew, setup and hold on the extracted wires
 # The scan enable is left free, as in the earlier repairs, so that shift paths keep their hold.
+# Setup is repaired to 20 ps, because the full reroute below has moved the worst slack by up to 12 ps.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 

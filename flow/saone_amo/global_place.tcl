@@ -130,13 +130,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Stitch the spine's chains by location
+# Stitch the spine's chains by clock gate and location
 # The banks' chains take the first scan ports, so the spine's start behind them (28 chains from port 64).
 set bank_chains [llength [lsearch -all [lmap pin [[[$block findInst u_bank0] getMaster] getMTerms] {$pin getName}] scan_in*]]
 set stitch_script $::env(REPO_DIR)/flow/scripts/scan_stitch.tcl
 set ::scan_first_chain [expr {4 * $bank_chains}]
 set ::scan_chain_count [expr {[llength [get_ports scan_in*]] - $::scan_first_chain}]
 set ::scan_report_file $::env(TOP_BUILD)/reports/3_scan_chains.rpt
+set ::scan_group_by_gate 1
 puts "saone_amo: sourcing $stitch_script for $::scan_chain_count chains from scan port $::scan_first_chain"
 source $stitch_script
 

@@ -1,5 +1,5 @@
 # Scan chain stitching
-# Usage: set ::scan_chain_count (chains, at most 300 flops each), ::scan_report_file (report path) and optionally ::scan_first_chain (index of the first port, default 0), then source after global placement (POST_GLOBAL_PLACE_TCL) in a block with ports scan_in[N-1:0] and scan_out[N-1:0] whose flops went through scan_swap.tcl.
+# Usage: set ::scan_chain_count (chains, at most 300 flops each), ::scan_report_file (report path) and optionally ::scan_first_chain (index of the first port, default 0) and ::scan_group_by_gate (1 to keep the flops of each clock gate and module together, default 0), then source after global placement (POST_GLOBAL_PLACE_TCL) in a block with ports scan_in[N-1:0] and scan_out[N-1:0] whose flops went through scan_swap.tcl.
 
 # Run in a scope of its own, so that the caller's variables are left alone
 apply {{} {
@@ -8,6 +8,10 @@ apply {{} {
   set first_port 0
   if {[info exists ::scan_first_chain]} {
     set first_port $::scan_first_chain
+  }
+  set group_by_gate 0
+  if {[info exists ::scan_group_by_gate]} {
+    set group_by_gate $::scan_group_by_gate
   }
   set max_length 300
 
@@ -38,6 +42,10 @@ apply {{} {
 
   # Collect the scan flops of each clock with their serpentine keys
   set clock_roots [dict create]
+  set clock_gates [dict create]
+  set module_count [dict create]
+  set module_sum_x [dict create]
+  set module_sum_y [dict create]
   set flops [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -53,6 +61,7 @@ apply {{} {
     if {![dict exists $clock_roots $clock_name]} {
       set net $clock_net
       set root ""
+      set gate ""
       for {set depth 0} {$root == "" && $depth < 100} {incr depth} {
         set ports [$net getBTerms]
         set driver [$net getFirstOutput]
@@ -64,6 +73,9 @@ apply {{} {
           set driver_inst [$driver getInst]
           set driver_master [[$driver_inst getMaster] getName]
           if {[string match ICG* $driver_master]} {
+            if {$gate == ""} {
+              set gate [$driver_inst getName]
+            }
             set net [[$driver_inst findITerm CLK] getNet]
           } elseif {[string match BUF* $driver_master]} {
             set net [[$driver_inst findITerm A] getNet]
@@ -73,12 +85,19 @@ apply {{} {
         }
       }
       dict set clock_roots $clock_name $root
+      dict set clock_gates $clock_name $gate
     }
     set root [dict get $clock_roots $clock_name]
+    set gate [dict get $clock_gates $clock_name]
 
     # Run even rows left to right and odd rows right to left, and the
     # segment columns of a band up and down in turn
     lassign [$inst getLocation] x y
+    set module [lindex [split [$inst getName] .] 0]
+    set group [list $module $gate]
+    dict incr module_count [list $root $module]
+    dict incr module_sum_x [list $root $module] $x
+    dict incr module_sum_y [list $root $module] $y
     set row [expr {($y - $core_bottom) / $row_height}]
     set column 0
     set band 0
@@ -94,7 +113,7 @@ apply {{} {
     if {$row % 2} {
       set x [expr {-$x}]
     }
-    dict lappend flops $root [list $band $column $rank $x $inst]
+    dict lappend flops $root [list $band $column $rank $x $inst $group]
   }
 
   # Give each clock the chains that the length limit needs, then the rest to the longest chains
@@ -137,6 +156,49 @@ apply {{} {
     foreach key {3 2 1 0} {
       set ordered [lsort -integer -index $key $ordered]
     }
+
+    # Keep each clock gate's flops together, module by module from south to north
+    # A link between flops behind different gates sees the skew between their
+    # branches in shift and needs hold buffers, so the chain changes gate only at
+    # the end of a group. Every other group runs backwards, so that it starts
+    # where the group before it ended.
+    if {$group_by_gate} {
+      set module_order {}
+      dict for {key count} $module_count {
+        lassign $key module_root module
+        if {$module_root eq $root} {
+          lappend module_order [list $module \
+            [expr {[dict get $module_sum_y $key] / $count}] [expr {[dict get $module_sum_x $key] / $count}]]
+        }
+      }
+      set module_order [lsort -integer -index 2 $module_order]
+      set module_order [lsort -integer -index 1 $module_order]
+      set members_of [dict create]
+      foreach member $ordered {
+        dict lappend members_of [lindex $member 5] $member
+      }
+      set grouped {}
+      set index 0
+      foreach entry $module_order {
+        set module [lindex $entry 0]
+        set gates {}
+        foreach group [dict keys $members_of] {
+          if {[lindex $group 0] eq $module} {
+            lappend gates [lindex $group 1]
+          }
+        }
+        foreach gate [lsort -dictionary $gates] {
+          set members [dict get $members_of [list $module $gate]]
+          if {$index % 2} {
+            set members [lreverse $members]
+          }
+          lappend grouped {*}$members
+          incr index
+        }
+      }
+      set ordered $grouped
+    }
+
     set chains [dict get $allocation $root]
     set start 0
     for {set k 0} {$k < $chains} {incr k} {
