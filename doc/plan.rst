@@ -720,4 +720,4 @@ Two statements were added to the specifications after the freeze, both describin
 Open work
 ---------
 
-The bank partition is signed off (run amo_bank_06, and again on the same layout in run signoff_08). The top level is routed to GDS and repaired by its ECO stage (run saone_amo_06_slew_buffers). Its sign-off run (run signoff_08) passes every check but drc, with setup +1.0 ps at SS and hold +5.1 ps at FF, and flat timing across both levels, the netlist BIST of the assembled routed netlists and the scan shift of all 92 chains pass on that layout. The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the bank's memory grid pads read as M4 width and spacing markers there. That is a fault of the sign-off command, and ``signoff/pending`` lists it with ``make memory-pads`` standing in. You should expect the thin setup and hold margins to move when the top is rebuilt.
+The bank partition is signed off (run amo_bank_06, and again on the same layout in run signoff_08). The top level is routed to GDS and repaired by its ECO stage, with the spine's chains stitched by clock gate (run saone_amo_07_scan_by_gate). Its sign-off run passes every check but drc, with setup +15.6 ps at SS and hold +6.6 ps, and flat timing across both levels, the netlist BIST of the assembled routed netlists and the scan shift of all 92 chains pass on that layout. The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the bank's memory grid pads read as M4 width and spacing markers there. That is a fault of the sign-off command, and ``signoff/pending`` lists it with ``make memory-pads`` standing in. You should expect the thin setup and hold margins to move when the top is rebuilt.
