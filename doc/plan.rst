@@ -427,7 +427,7 @@ Scan
 
 Scan flops are swapped in after the power grid (``flow/scripts/scan_swap.tcl``) and stitched by location after global placement (``flow/scripts/scan_stitch.tcl``). Every ``DFFHQNx1`` becomes an ``SDFHx1`` of the same flavour with scan enable on ``scan_en``. Synchronizer flops stay out of the chains, and so do the four reset synchronizer flops, because ASAP7 has no scan flop with an asynchronous reset. Chains never mix clocks or levels.
 
-In the spine, the flops behind each clock gate are kept together in one run of a chain, module by module from south to north, and every other run is reversed so that it starts where the one before ended. A link between flops behind different gates sees the skew between their branches in shift, and when the chains were stitched by location alone, across the gated entries of the response and wake buffers, hold repair put about 3,900 buffers on scan inputs. The bank has no clock gates and is stitched by location only.
+In the spine, the flops behind each clock gate are kept together in one run of a chain, module by module from south to north, and every other run is reversed so that it starts where the one before ended. A link between flops behind different gates sees the skew between their branches in shift, and when the chains were stitched by location alone, across the gated entries of the response and wake buffers, hold repair put about 3,900 buffers on scan inputs. Kept together, the chains leave 102 (run saone_amo_07). The bank has no clock gates and is stitched by location only.
 
 .. list-table::
    :header-rows: 1
