@@ -41,3 +41,5 @@ clean_rebuild_10,top,signoff,1.0,,5.1,0,772,,695560e,2026-12-25,same run; each s
 saone_amo_07_scan_by_gate,top,grt,12.8,0,17.8,0,,,65f87ea,2026-12-25,spine chains kept together by clock gate; 655 hold buffers after the tree against 4234
 saone_amo_07_scan_by_gate,top,eco,-6.5,-14.7,8.1,0,0,,uncommitted,2026-12-25,first ECO run at a setup margin of 5 ps; the full reroute lost 12.3 ps on the wake merge
 saone_amo_07_scan_by_gate,top,signoff,15.6,0,6.6,0,772,4491,65f87ea,2026-12-25,ECO repaired to 20 ps; 1307 hold buffers (102 on scan inputs) against 5144; 27357 cells; SIGNOFF OPEN with only the drc tool rows; every script passes
+clean_rebuild_11,bank,signoff,3.8,,6.4,,0,,0ed306c,2026-12-25,make signoff THREADS=8 from a fresh checkout in 4 h 5 min; SIGNOFF PASS; final netlist identical to amo_bank_06
+clean_rebuild_11,top,signoff,15.6,0,6.6,0,772,4491,0ed306c,2026-12-25,same run; SIGNOFF OPEN with only the drc tool rows; every script passes; final netlist identical to saone_amo_07
