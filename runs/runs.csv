@@ -43,3 +43,6 @@ saone_amo_07_scan_by_gate,top,eco,-6.5,-14.7,8.1,0,0,,uncommitted,2026-12-25,fir
 saone_amo_07_scan_by_gate,top,signoff,15.6,0,6.6,0,772,4491,65f87ea,2026-12-25,ECO repaired to 20 ps; 1307 hold buffers (102 on scan inputs) against 5144; 27357 cells; SIGNOFF OPEN with only the drc tool rows; every script passes
 clean_rebuild_11,bank,signoff,3.8,,6.4,,0,,0ed306c,2026-12-25,make signoff THREADS=8 from a fresh checkout in 4 h 5 min; SIGNOFF PASS; final netlist identical to amo_bank_06
 clean_rebuild_11,top,signoff,15.6,0,6.6,0,772,4491,0ed306c,2026-12-25,same run; SIGNOFF OPEN with only the drc tool rows; every script passes; final netlist identical to saone_amo_07
+saone_amo_08_port_leaves,top,cts,,,,,,,24e68f2,2026-12-25,north station on its own net at the mean and late port-register leaves rehung; port registers -30.6 to +15.5 ps from the mean without the scan ends; 817 hold buffers
+saone_amo_08_port_leaves,top,grt,11.0,0,15.9,0,,,24e68f2,2026-12-25,no overflow; fast hold +9.4 ps
+saone_amo_08_port_leaves,top,signoff,8.3,0,2.3,0,672,4482,24e68f2,2026-12-25,SIGNOFF FAIL on port skew 56.2 ps at a scan chain end the leaf step left out; hold +2.3 ps at FF south to north station; taken back in 5d9730b

@@ -8,7 +8,7 @@ The routed top level (run saone_amo_07, commit 65f87ea, after the ECO stage): th
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 28 checks, run signoff_08 on the layout of amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again. The spine's chains are stitched by clock gate, which took the top's hold buffers from 5,144 to 1,307 (run saone_amo_07). The full `signoff` run on that layout passes 28 checks, setup (+15.6 ps at SS), hold (+6.6 ps) and electrical included, and leaves only drc open. The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again in three runs with its version 1.6d, one of them with the memories' LEF named in the top's configuration), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. Three more draws of the top's DRC windows (run signoff_09) failed on the same two memory pad rules only, with every marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, the scan shift passes through all 92 chains, and every other script passes. `signoff/pending` lists the two open rows. `make signoff` was run in one pass from a fresh checkout (run clean_rebuild_07, commit ca69c4c, 8 threads, about 4 hours) and rebuilt both levels bit for bit, with SIGNOFF PASS for the bank and only the drc tool rows open at the top. A second such run at commit 841b002 (run clean_rebuild_09) gave the same layouts, verdicts and script results, but its last script started to build the top again, because make had stamped the top's stages before the bank's views existed. `make signoff` now builds the top in a make of its own after the bank, and the bank's extraction is stamped by content. With both fixes, a third such run at commit 695560e (run clean_rebuild_10, 3 hours 44 minutes) ran each stage once, gave the same layouts and verdicts, and passed every script. Run saone_amo_07 was built from the cached build after that, and no `make signoff` from a fresh checkout has run with its chains yet. The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 28 checks, run signoff_08 on the layout of amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again. The spine's chains are stitched by clock gate, which took the top's hold buffers from 5,144 to 1,307 (run saone_amo_07). The full `signoff` run on that layout passes 28 checks, setup (+15.6 ps at SS), hold (+6.6 ps) and electrical included, and leaves only drc open. The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again in three runs with its version 1.6d, one of them with the memories' LEF named in the top's configuration), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. Three more draws of the top's DRC windows (run signoff_09) failed on the same two memory pad rules only, with every marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, the scan shift passes through all 92 chains, and every other script passes. `signoff/pending` lists the two open rows. `make signoff` was run in one pass from a fresh checkout (run clean_rebuild_07, commit ca69c4c, 8 threads, about 4 hours) and rebuilt both levels bit for bit, with SIGNOFF PASS for the bank and only the drc tool rows open at the top. A second such run at commit 841b002 (run clean_rebuild_09) gave the same layouts, verdicts and script results, but its last script started to build the top again, because make had stamped the top's stages before the bank's views existed. `make signoff` now builds the top in a make of its own after the bank, and the bank's extraction is stamped by content. With both fixes, a third such run at commit 695560e (run clean_rebuild_10, 3 hours 44 minutes) ran each stage once, gave the same layouts and verdicts, and passed every script. A fourth such run at commit 0ed306c (run clean_rebuild_11, 4 hours 5 minutes) rebuilt the layouts of runs amo_bank_06 and saone_amo_07 file for file, with the same verdicts, and every script passed. A try to widen the port register margin by clocking the north station on its own net (run saone_amo_08) failed sign-off at 56.2 ps on a scan chain's end and was taken back. The RTL is frozen at commit 286ddfb.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -42,7 +42,7 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 Known weaknesses:
 
 - One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 9 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
-- The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.6 ps, top IR drop 2.40% of 2.5% on VDD, top port register skew 49.9 ps of 50 ps at SS (``u_wake_egress.in_ready``), and bank 3's port registers 27.2 ps from the spine's of the 30 allowed. The top's full reroute in its ECO stage has moved setup by up to 12 ps, which the stage's 20 ps repair margin covers. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
+- The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.6 ps, top IR drop 2.40% of 2.5% on VDD, top port register skew 49.9 ps of 50 ps at SS (``u_wake_egress.in_ready``), and bank 3's port registers 27.2 ps from the spine's of the 30 allowed. The port register skew comes from the tree builder, which leaves the north end of the trunk 30 to 45 ps late, and run saone_amo_08 records the first try at it. The top's full reroute in its ECO stage has moved setup by up to 12 ps, which the stage's 20 ps repair margin covers. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows, and the command does not list which, so part of the top has not been checked for DRC.
 - The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
 
