@@ -106,7 +106,7 @@ reason = "scan_out[91] ends the chain of pclk flops, whose last is apb_prdata[0]
 # leaves them 270 ps of the 1 ns cycle for setup, and their only fan-out is the north station a die height away.
 [[timing.offset]]
 name = ["u_passthrough_south.*"]
-reason = "useful skew for the pass-through inputs, set by STATION_CLOCK_EARLY in the top's clock tree stage"
+reason = "useful skew for the pass-through inputs, set by SOUTH_STATION_CLOCK_EARLY in the top's clock tree stage"
 
 [[timing.port]]
 name = "scan_*"

@@ -24,11 +24,17 @@ export BANK_CLOCK_WIRE_DELAY = 0.3
 export BANK_CLOCK_TOLERANCE = 5
 export BANK_CLOCK_TRIES = 8
 
-# South station clock, in ps at the slow corner
-# The station's flops are clocked this much before the mean of the other registers. The pass-through inputs
-# then meet hold without delay chains, and keep 1000 - 550 - 30 ps, less this offset, for setup.
+# Station clocks, in ps at the slow corner
+# Each station's flops are clocked this much before the mean of the other registers. The south station's
+# inputs then meet hold without delay chains, and keep 1000 - 550 - 30 ps, less this offset, for setup. The
+# north station is brought to the mean.
 export STATION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
-export STATION_CLOCK_EARLY = 150
+export SOUTH_STATION_CLOCK_EARLY = 150
+export NORTH_STATION_CLOCK_EARLY = 0
+
+# Port register leaves, in ps at the slow corner and um
+export PORT_CLOCK_TOLERANCE = 20
+export PORT_CLOCK_REACH = 40
 
 # Clock pin slew at the slow corner that the tree buffers are upsized to meet, in ps
 export CLOCK_SLEW_TARGET = 65

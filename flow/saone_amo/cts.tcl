@@ -61,37 +61,49 @@ foreach index {0 1 2 3} {
 }
 puts "cts: [llength $bank_clock_pins] bank clock pins taken off [$clock_net getName]"
 
-# Give the south station a clock net of its own
-# Its flops capture the pass-through inputs, whose minimum delay is 0 against the mean arrival, and they feed
-# only the north station a die height away. Clocking them early meets hold at the pins without delay chains,
-# and the 550 ps input budget leaves room for it. The tree builder gives the net a subtree behind its root
-# buffer, which is hung on the register tree once that is built, early by STATION_CLOCK_EARLY.
-set station_pins {}
-set station_x 0
-set station_y 0
-foreach inst [$block getInsts] {
-  if {![string match u_passthrough_south.* [$inst getName]]} continue
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL"} continue
-  lappend station_pins $iterm
-  lassign [$inst getLocation] x y
-  set station_x [expr {$station_x + $x}]
-  set station_y [expr {$station_y + $y}]
+# Give each pass-through station a clock net of its own
+# The tree builder gives the net a subtree behind its root buffer, which is hung on the register tree once
+# that is built.
+proc station_clock {prefix clock_net} {
+  set block [ord::get_db_block]
+  set pins {}
+  set x 0
+  set y 0
+  foreach inst [$block getInsts] {
+    if {![string match $prefix.* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    lappend pins $iterm
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set name [string map {u_passthrough_ {}} $prefix]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(STATION_CLOCK_BUFFER)] ${name}_station_clock_root]
+  set net [odb::dbNet_create $block ${name}_station_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $clock_net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [llength $pins] $name station flops on [$net getName]"
+  return [list $buffer [lmap iterm $pins {$iterm getName}]]
 }
-set station_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(STATION_CLOCK_BUFFER)] station_clock_root]
-set station_net [odb::dbNet_create $block station_clock]
-$station_net setSigType CLOCK
-[$station_buffer findITerm Y] connect $station_net
-[$station_buffer findITerm A] connect $clock_net
-foreach iterm $station_pins {
-  $iterm disconnect
-  $iterm connect $station_net
-}
-$station_buffer setLocation [expr {$station_x / [llength $station_pins]}] [expr {$station_y / [llength $station_pins]}]
-$station_buffer setPlacementStatus PLACED
+
+# The south station captures the pass-through inputs, whose minimum delay is 0 against the mean arrival, and
+# feeds only the north station a die height away. Clocking it early meets hold at the pins without delay
+# chains, and the 550 ps input budget leaves room for it.
+lassign [station_clock u_passthrough_south $clock_net] south_buffer south_names
+
+# The north station sits at the far end of the trunk, where the tree's own leaves arrive about 30 ps after
+# the spine's mean, and its 544 flops are half of the port registers. Its own net is hung at the mean.
+lassign [station_clock u_passthrough_north $clock_net] north_buffer north_names
 global_connect
 detailed_placement
-puts "cts: [llength $station_pins] south station flops on station_clock"
 
 # Build the register trees of clk and pclk
 clock_tree_synthesis \
@@ -117,7 +129,7 @@ proc collect_tree_nets {clock_net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
-      if {[regexp {^(station_clock_root|bank_clock_buffer_)} [$inst getName]]} continue
+      if {[regexp {^(\w+_station_clock_root|bank_clock_buffer_)} [$inst getName]]} continue
       set output [$inst findITerm Y]
       set next [$output getNet]
       if {$next eq "NULL"} continue
@@ -158,15 +170,16 @@ proc hang_buffer {buffer tree_net measure} {
   return [{*}$measure]
 }
 
-# Mean arrival over the station's clock pins at the slow corner
-proc station_mean {pins} {
+# Mean arrival over a list of clock pins at the slow corner
+proc pins_mean {pins} {
   return [lindex [arrival_spread $pins slow] 0]
 }
 
 # Hang a buffer on the tree net that brings its arrival closest to the target
 # The tree nets are ranked by their arrival with the wire to the buffer and the buffer's own share, which is
-# learnt from each try. Return the net, the arrival and its distance from the target.
-proc hang_on_tree {buffer measure target} {
+# learnt from each try. Nets driven farther than the reach (um) and the buffer's own net are passed over.
+# Return the net, the arrival and its distance from the target.
+proc hang_on_tree {buffer measure target {reach ""}} {
   global tree_nets
   lassign [$buffer getLocation] x y
   set buffer_delay $::env(BANK_CLOCK_BUFFER_DELAY)
@@ -176,8 +189,10 @@ proc hang_on_tree {buffer measure target} {
     set ranked {}
     foreach entry $tree_nets {
       lassign $entry tree_net net_arrival driver_x driver_y
-      if {$tree_net in $tried} continue
-      set wire [expr {$::env(BANK_CLOCK_WIRE_DELAY) * [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]}]
+      if {$tree_net in $tried || $tree_net eq [[$buffer findITerm Y] getNet]} continue
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      if {$reach ne "" && $distance > $reach} continue
+      set wire [expr {$::env(BANK_CLOCK_WIRE_DELAY) * $distance}]
       lappend ranked [list $tree_net [expr {abs($net_arrival + $wire + $buffer_delay - $target)}] $net_arrival $wire]
     }
     lassign [lindex [lsort -real -index 1 $ranked] 0] tree_net - net_arrival wire
@@ -199,22 +214,56 @@ proc hang_on_tree {buffer measure target} {
   return [list $tree_net $arrival [expr {abs($arrival - $target)}]]
 }
 
-# Hang the south station early
-# It goes first, because the load that it adds to the tree moves the arrivals that the banks are matched to.
-set tree_nets [collect_tree_nets $clock_net]
-set register_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
-  set name [get_full_name $pin]
-  if {![string match u_bank* $name] && ![string match u_passthrough_south.* $name]} {
-    lappend register_pins $name
+# Mean arrival of the spine's registers of clk, without those whose names match the pattern
+proc register_mean {pattern} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    set name [get_full_name $pin]
+    if {![regexp $pattern $name]} {
+      lappend pins $name
+    }
+  }
+  return [lindex [arrival_spread $pins slow] 0]
+}
+
+# Hang the stations
+# They go first, because the load that they add to the tree moves the arrivals that the banks are matched to.
+foreach station {south north} {
+  set tree_nets [collect_tree_nets $clock_net]
+  set mean [register_mean {^(u_bank|u_passthrough_)}]
+  set early $::env([string toupper $station]_STATION_CLOCK_EARLY)
+  lassign [hang_on_tree [set ${station}_buffer] [list pins_mean [set ${station}_names]] [expr {$mean - $early}]] \
+    tree_net arrival
+  puts [format "cts: %s station on %s at %.1f ps, %.1f ps before the other registers' mean of %.1f ps" \
+    $station [$tree_net getName] $arrival [expr {$mean - $arrival}] $mean]
+}
+
+# Find the leaf buffers of the port registers
+# These are the spine's registers behind a port, on the tree's own leaves. The stations have their own
+# nets, and registers behind a clock gate are left where they are.
+# The scan ports count, since their chains' ends have budgets in func and bist as well.
+set port_instances {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    dict set port_instances [get_full_name [$pin instance]] [sta::sta_to_db_inst [$pin instance]]
   }
 }
-lassign [arrival_spread $register_pins slow] register_mean
-set station_names [lmap iterm $station_pins {$iterm getName}]
-set station_target [expr {$register_mean - $::env(STATION_CLOCK_EARLY)}]
-lassign [hang_on_tree $station_buffer [list station_mean $station_names] $station_target] tree_net arrival
-puts [format "cts: south station on %s at %.1f ps, %.1f ps before the other registers' mean of %.1f ps" \
-  [$tree_net getName] $arrival [expr {$register_mean - $arrival}] $register_mean]
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  dict set port_instances [get_full_name [$pin instance]] [sta::sta_to_db_inst [$pin instance]]
+}
+set tree_nets [collect_tree_nets $clock_net]
+set leaf_nets [lmap entry $tree_nets {lindex $entry 0}]
+set port_leaves {}
+dict for {name inst} $port_instances {
+  if {[regexp {^(u_bank|u_passthrough_)} $name]} continue
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] ni $leaf_nets} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  dict lappend port_leaves [[$driver getInst] getName] [$iterm getName]
+}
+puts "cts: [dict size $port_leaves] leaf buffers drive port registers"
 
 # Give each bank clock pin its buffer in the spine beside the pin
 set site [ord::microns_to_dbu 0.054]
@@ -233,9 +282,29 @@ foreach iterm $bank_clock_pins {
   lappend bank_buffers [bank_buffer $iterm "bank_clock_buffer_[string range [$bank getName] end end]" $x $y]
 }
 
+# Bring the late leaves of the port registers to the mean
+# Sign-off holds the port registers to 50 ps of the mean arrival over the spine's registers. A leaf whose
+# latest port register is more than PORT_CLOCK_TOLERANCE after that mean is hung on a tree net within
+# PORT_CLOCK_REACH that brings its port registers to the mean.
+proc hang_port_leaves {port_leaves clock_net} {
+  global tree_nets
+  set block [ord::get_db_block]
+  dict for {leaf pins} $port_leaves {
+    set mean [register_mean {^u_bank}]
+    lassign [arrival_spread $pins slow] - - latest
+    if {$latest <= $mean + $::env(PORT_CLOCK_TOLERANCE)} continue
+    set tree_nets [collect_tree_nets $clock_net]
+    lassign [hang_on_tree [$block findInst $leaf] [list pins_mean $pins] $mean $::env(PORT_CLOCK_REACH)] tree_net
+    lassign [arrival_spread $pins slow] - - moved
+    puts [format "cts: %s on %s, its latest port register from %.1f to %.1f ps after the mean of %.1f ps" \
+      $leaf [$tree_net getName] [expr {$latest - $mean}] [expr {$moved - $mean}] $mean]
+  }
+}
+
 # Hang each bank on the tree, twice
 # The banks' own buffers load the nets that they hang on and move the spine's registers, so the second round
-# matches the banks to the arrivals that the first one left.
+# matches the banks to the arrivals that the first one left. The port registers' leaves are moved between
+# the rounds, once the banks' load is on the tree.
 foreach round {1 2} {
   set tree_nets [collect_tree_nets $clock_net]
   lassign [arrival_spread $interface_clock_pins slow] interface_mean
@@ -246,6 +315,9 @@ foreach round {1 2} {
     lassign [hang_on_tree $buffer [list clock_arrival [$iterm getName] slow] $target] tree_net arrival
     puts [format "cts: %s clk on %s at %.1f ps, its port registers %.1f ps from the spine's" [[$iterm getInst] getName] \
       [$tree_net getName] $arrival [expr {$arrival + $insertion - $interface_mean}]]
+  }
+  if {$round == 1} {
+    hang_port_leaves $port_leaves $clock_net
   }
 }
 
@@ -259,6 +331,13 @@ write_db $::env(TOP_BUILD)/4_1_cts.odb
 # Skew is over the spine's register clock pins of each clock, without the banks' clock pins. Port registers
 # are held to 50 ps of the mean at sign-off, and the bank's port registers to 30 ps of the spine's registers
 # at the bank pins.
+set clk_pins [lsort [lmap pin [all_registers -edge_triggered -clock_pins -clock clk] {get_full_name $pin}]]
+set port_clock_pins {}
+foreach name [dict keys $port_instances] {
+  if {![regexp {^(u_bank|u_passthrough_south)} $name] && [lsearch -sorted $clk_pins $name/CLK] >= 0} {
+    lappend port_clock_pins $name/CLK
+  }
+}
 set report $::env(TOP_BUILD)/reports/4_cts_clock.rpt
 set file [open $report w]
 foreach corner $corners {
@@ -270,11 +349,19 @@ foreach corner $corners {
       }
     }
     lassign [arrival_spread $pins $corner] mean earliest latest count
+    if {$clock eq "clk"} {
+      set mean_clk $mean
+    }
     set line [format "cts: %s %s %d registers %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $corner $clock $count \
       $earliest $latest $mean [expr {$latest - $earliest}]]
     puts $line
     puts $file $line
   }
+  lassign [arrival_spread $port_clock_pins $corner] - earliest latest count
+  set line [format "cts: %s %d port registers %.1f to %.1f ps from the clk mean" $corner $count \
+    [expr {$earliest - $mean_clk}] [expr {$latest - $mean_clk}]]
+  puts $line
+  puts $file $line
   lassign [arrival_spread $interface_clock_pins $corner] interface_mean earliest latest count
   set line [format "cts: %s %d spine registers at the bank pins %.1f to %.1f ps, mean %.1f ps" $corner $count \
     $earliest $latest $interface_mean]
@@ -291,9 +378,11 @@ foreach corner $corners {
     puts $line
     puts $file $line
   }
-  lassign [arrival_spread $station_names $corner] station_at earliest latest
-  set line [format "cts: %s south station %.1f to %.1f ps, mean %.1f ps" $corner $earliest $latest $station_at]
-  puts $line
-  puts $file $line
+  foreach station {south north} {
+    lassign [arrival_spread [set ${station}_names] $corner] station_at earliest latest
+    set line [format "cts: %s %s station %.1f to %.1f ps, mean %.1f ps" $corner $station $earliest $latest $station_at]
+    puts $line
+    puts $file $line
+  }
 }
 close $file

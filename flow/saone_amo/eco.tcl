@@ -76,11 +76,12 @@ global_connect
 
 # Repair slew, setup and hold on the extracted wires
 # The scan enable is left free, as in the earlier repairs, so that shift paths keep their hold.
-# Setup is repaired to 20 ps, because the full reroute below has moved the worst slack by up to 12 ps.
+# Setup is repaired to 20 ps, because the full reroute below has moved the worst slack by up to 12 ps, and
+# hold to 10 ps, because it has moved the pass-through hold at the fast corner by 3.5 ps.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the new and resized cells only
