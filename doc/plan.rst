@@ -586,7 +586,7 @@ The spine's registers at the bank interface must be clocked within 30 ps of the 
 
 The south pass-through station is clocked about 130 ps before the mean of the other registers at the slow corner. Its inputs have a minimum delay of 0 against that mean. In the first routed top the station was clocked about 70 ps after the mean, its inputs missed hold by up to 143 ps at the slow corner after the tree, and the repair put up to seven buffers on each, which then missed setup by 49 ps. With the early clock the inputs meet hold unaided, and they keep 1000 - 550 - 30 - 130 = 290 ps for setup. The station's only fan-out is the north station, a die height away, whose hold needs a few buffers on some bits instead. The station's flops have a clock net of their own, whose subtree the tree builder makes, and its root buffer is then hung on the tree net that gives the offset (``SOUTH_STATION_CLOCK_EARLY``). Sign-off lists the station as registers clocked apart for pin timing.
 
-Sign-off holds the top's port registers to 50 ps of the mean clock arrival over the spine's registers. The tree builder alone left the far end of the trunk late. In run saone_amo_07 the north station's 544 flops, half of the port registers, were clocked 33 to 45 ps after the mean at the slow corner, and the wake port's ``u_wake_egress.in_ready`` 49.9 ps after it. The north station therefore has a clock net of its own as well, hung on the tree net that clocks it at the mean of the other registers (``NORTH_STATION_CLOCK_EARLY`` is 0). The other port registers on the tree's own leaves are then checked once the banks' clock buffers load the tree. A leaf whose latest port register is more than ``PORT_CLOCK_TOLERANCE`` (20 ps) after the mean is hung on a tree net within ``PORT_CLOCK_REACH`` (40 um) that brings its port registers to the mean. Port registers behind a clock gate stay where the tree builder put them.
+Sign-off holds the top's port registers to 50 ps of the mean clock arrival over the spine's registers. The tree builder alone left the far end of the trunk late. In run saone_amo_07 the north station's 544 flops, half of the port registers, were clocked 33 to 45 ps after the mean at the slow corner, and the wake port's ``u_wake_egress.in_ready`` 49.9 ps after it. The north station therefore has a clock net of its own as well, hung on the tree net that clocks it at the mean of the other registers (``NORTH_STATION_CLOCK_EARLY`` is 0). The other port registers on the tree's own leaves are then checked once the banks' clock buffers load the tree. The registers behind the scan ports count as well, because the chains' ends have budgets in ``func`` and ``bist`` too. A leaf whose latest port register is more than ``PORT_CLOCK_TOLERANCE`` (20 ps) after the mean is hung on a tree net within ``PORT_CLOCK_REACH`` (40 um) that brings its port registers to the mean. Port registers behind a clock gate stay where the tree builder put them. The earlier north station clock shortens the pass-through path from the south station, so the ECO stage repairs hold to 10 ps, which keeps it positive at the fast corner after the full reroute.
 
 The memory clock pins are clocked about 40 ps before the registers that drive their inputs, at the slow corner (design review R1). Most of the macros' 50 ps hold time is then met by skew instead of by hold buffers on the 478 memory inputs of each bank. The memory inputs come straight from flops through the BIST mux and have hundreds of picoseconds of setup slack to pay for this, and the read path gains the offset. The offset shrinks at the fast corner, where hold is checked. In the routed bank the memories are clocked 40.7 to 45.2 ps early at the slow corner and 19.5 to 23.3 ps early at the fast corner. The memory clock pins are taken off the clock net before the tree is built, and each memory is then driven by its own BUFx12f hung from a trunk buffer on the root net, chosen so that the offset falls in that range.
 
@@ -722,4 +722,4 @@ Two statements were added to the specifications after the freeze, both describin
 Open work
 ---------
 
-The bank partition is signed off (run amo_bank_06, and again on the same layout in run signoff_08). The top level is routed to GDS and repaired by its ECO stage, with the spine's chains stitched by clock gate (run saone_amo_07_scan_by_gate). Its sign-off run passes every check but drc, with setup +15.6 ps at SS and hold +6.6 ps, and flat timing across both levels, the netlist BIST of the assembled routed netlists and the scan shift of all 92 chains pass on that layout. The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the bank's memory grid pads read as M4 width and spacing markers there. That is a fault of the sign-off command, and ``signoff/pending`` lists it with ``make memory-pads`` standing in. You should expect the thin setup and hold margins to move when the top is rebuilt.
+The bank partition is signed off (run amo_bank_06, and again on the same layout in run signoff_08). The top level is routed to GDS and repaired by its ECO stage, with the spine's chains stitched by clock gate and the port registers' leaves hung at the mean (run saone_amo_09_port_leaves_all). Its sign-off run passes every check but drc, with setup +21.2 ps at SS, hold +6.5 ps at FF and port skew 38.9 ps, and flat timing across both levels, the netlist BIST of the assembled routed netlists and the scan shift of all 92 chains pass on that layout. The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the bank's memory grid pads read as M4 width and spacing markers there. That is a fault of the sign-off command, and ``signoff/pending`` lists it with ``make memory-pads`` standing in. You should expect the thin setup and hold margins to move when the top is rebuilt.

@@ -46,3 +46,6 @@ clean_rebuild_11,top,signoff,15.6,0,6.6,0,772,4491,0ed306c,2026-12-25,same run; 
 saone_amo_08_port_leaves,top,cts,,,,,,,24e68f2,2026-12-25,north station on its own net at the mean and late port-register leaves rehung; port registers -30.6 to +15.5 ps from the mean without the scan ends; 817 hold buffers
 saone_amo_08_port_leaves,top,grt,11.0,0,15.9,0,,,24e68f2,2026-12-25,no overflow; fast hold +9.4 ps
 saone_amo_08_port_leaves,top,signoff,8.3,0,2.3,0,672,4482,24e68f2,2026-12-25,SIGNOFF FAIL on port skew 56.2 ps at a scan chain end the leaf step left out; hold +2.3 ps at FF south to north station; taken back in 5d9730b
+saone_amo_09_port_leaves_all,top,cts,,,,,,,0ef0de9,2026-12-25,leaf step counts the scan ports too; 5 leaves rehung; 1125 port registers -30.6 to +35.7 ps from the mean; 825 hold buffers
+saone_amo_09_port_leaves_all,top,grt,13.4,0,16.6,0,,,0ef0de9,2026-12-25,no overflow; fast hold +8.9 ps
+saone_amo_09_port_leaves_all,top,signoff,21.2,0,6.5,0,672,4484,0ef0de9,2026-12-25,ECO hold margin 10 ps; port skew 38.9 ps against 49.9; 1202 hold buffers; 27255 cells; SIGNOFF OPEN with only the drc tool rows; every script passes

@@ -4,45 +4,51 @@ Saone-AMO is the remote atomic and barrier engine of a supercomputer NIC. It tak
 
 ![Routed top level](runs/saone_amo_route.png)
 
-The routed top level (run saone_amo_07, commit 65f87ea, after the ECO stage): the spine down the centre, banks 0 and 1 at the south, 2 and 3 at the north.
+The routed top level (run saone_amo_09, commit 0ef0de9, after the ECO stage): the spine down the centre, banks 0 and 1 at the south, 2 and 3 at the north.
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 28 checks, run signoff_08 on the layout of amo_bank_06). The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again. The spine's chains are stitched by clock gate, which took the top's hold buffers from 5,144 to 1,307 (run saone_amo_07). The full `signoff` run on that layout passes 28 checks, setup (+15.6 ps at SS), hold (+6.6 ps) and electrical included, and leaves only drc open. The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' supply pins read as 772 M4 markers there. That is a fault of the command (seen again in three runs with its version 1.6d, one of them with the memories' LEF named in the top's configuration), listed as open with a `tool:` reason, and `make memory-pads` stands in for it by placing every such marker inside a memory. Three more draws of the top's DRC windows (run signoff_09) failed on the same two memory pad rules only, with every marker inside a memory. On the same layout, flat timing across both levels passes, the netlist BIST of the assembled routed netlists passes, the scan shift passes through all 92 chains, and every other script passes. `signoff/pending` lists the two open rows. `make signoff` was run in one pass from a fresh checkout (run clean_rebuild_07, commit ca69c4c, 8 threads, about 4 hours) and rebuilt both levels bit for bit, with SIGNOFF PASS for the bank and only the drc tool rows open at the top. A second such run at commit 841b002 (run clean_rebuild_09) gave the same layouts, verdicts and script results, but its last script started to build the top again, because make had stamped the top's stages before the bank's views existed. `make signoff` now builds the top in a make of its own after the bank, and the bank's extraction is stamped by content. With both fixes, a third such run at commit 695560e (run clean_rebuild_10, 3 hours 44 minutes) ran each stage once, gave the same layouts and verdicts, and passed every script. A fourth such run at commit 0ed306c (run clean_rebuild_11, 4 hours 5 minutes) rebuilt the layouts of runs amo_bank_06 and saone_amo_07 file for file, with the same verdicts, and every script passed. A try to widen the port register margin by clocking the north station on its own net (run saone_amo_08) failed sign-off at 56.2 ps on a scan chain's end and was taken back. The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, 28 checks, run signoff_08 on the layout of amo_bank_06). The RTL is frozen at commit 286ddfb.
+
+The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_09 passes 28 checks, setup (+21.2 ps at SS), hold (+6.5 ps), port skew (38.9 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
+
+The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (494 to 804, by the draw of windows). That is a fault of the command, seen in every run with its version 1.6d, one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
+
+`make signoff` has run in one pass from a fresh checkout four times (runs clean_rebuild_07 to clean_rebuild_11, about 4 hours each at 8 threads), the last at commit 0ed306c, and rebuilt the layouts of runs amo_bank_06 and saone_amo_07 file for file with the same verdicts and every script passing. Run saone_amo_09 was built from the tree stage of that run's cached placement, whose inputs it does not change, and no fresh-checkout `make signoff` has run at its commit yet.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | signoff_08 | 8fa5f29 |
-| top sign-off | SIGNOFF PASS | FAIL: 28 passed; drc open on a fault of the command (`tool:` rows) | saone_amo_07 | 65f87ea |
-| top setup and hold, every mode | no negative slack | setup +15.6 ps at SS, hold +6.6 ps at SS and +6.9 ps at FF | saone_amo_07 | 65f87ea |
-| top slew, capacitance, fanout | Liberty limits | no pin over, worst slew 290.3 ps of 320 at SS | saone_amo_07 | 65f87ea |
-| flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +6.9 ps at FF | flat-timing | 65f87ea |
-| static IR drop | 0.5% bank, 2.5% top | bank 0.43%; top 2.40% VDD, 1.59% VSS | amo_bank_06, saone_amo_07 | 6c55bed, 65f87ea |
-| clock pin slew at TT | at most 60 ps | bank within the limit; top 47.2 ps | amo_bank_06, saone_amo_07 | 6c55bed, 65f87ea |
-| port registers against the mean | within 50 ps | bank 9.6 ps; top 49.9 ps at SS | amo_bank_06, saone_amo_07 | 6c55bed, 65f87ea |
-| spine registers against the bank's port registers | within 30 ps | -0.2 to +27.2 ps at SS, +6.2 to +26.4 ps at FF, flat on the routed layouts | flat-timing | 65f87ea |
+| top sign-off | SIGNOFF PASS | OPEN: 28 passed; drc open on a fault of the command (`tool:` rows) | saone_amo_09 | 0ef0de9 |
+| top setup and hold, every mode | no negative slack | setup +21.2 ps at SS, hold +30.2 ps at SS and +6.5 ps at FF | saone_amo_09 | 0ef0de9 |
+| top slew, capacitance, fanout | Liberty limits | no pin over, worst slew 299.7 ps of 320 at SS | saone_amo_09 | 0ef0de9 |
+| flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +6.5 ps at FF | flat-timing | 0ef0de9 |
+| static IR drop | 0.5% bank, 2.5% top | bank 0.43%; top 2.40% VDD, 1.58% VSS | amo_bank_06, saone_amo_09 | 6c55bed, 0ef0de9 |
+| clock pin slew at TT | at most 60 ps | bank within the limit; top 52.0 ps | amo_bank_06, saone_amo_09 | 6c55bed, 0ef0de9 |
+| port registers against the mean | within 50 ps | bank 9.6 ps; top 38.9 ps at SS | amo_bank_06, saone_amo_09 | 6c55bed, 0ef0de9 |
+| spine registers against the bank's port registers | within 30 ps | +1.4 to +15.3 ps at SS, +2.3 to +17.3 ps at FF, flat on the routed layouts | flat-timing | 0ef0de9 |
 | atomics per cycle | at least 1.0 | 1.000 | bench `workload` | 29bf364 |
 | atomic latency | at most 12 cycles | 10 | bench `workload` | 29bf364 |
 | pass-through latency | at most 3 cycles | 2 | bench `workload` | 29bf364 |
-| BIST of 24 macros | at most 10,000 cycles | 1,420 on RTL and on the assembled routed netlists | bench `bist`, bist-netlist | 29bf364, 65f87ea |
-| faulty macro flagged over APB | exact bank and memory | flagged in banks 0, 2 and 3 on the routed netlists, in all four on RTL | bench `bist_fault`, bist-netlist | 29bf364, 65f87ea |
+| BIST of 24 macros | at most 10,000 cycles | 1,420 on RTL and on the assembled routed netlists | bench `bist`, bist-netlist | 29bf364, 0ef0de9 |
+| faulty macro flagged over APB | exact bank and memory | flagged in banks 0, 2 and 3 on the routed netlists, in all four on RTL | bench `bist_fault`, bist-netlist | 29bf364, 0ef0de9 |
 | no BIST or scan logic after a memory's read data | none in series | none on the read paths of all six memories of the signed-off bank | read-paths | 00405e6 |
-| scan chains | at most 300 flops, no mixed levels | bank 16 of 217 to 218, spine 28 of 81 to 266; all 92 shift on the routed netlists | scan-shift-top | 65f87ea |
+| scan chains | at most 300 flops, no mixed levels | bank 16 of 217 to 218, spine 28 of 81 to 266; all 92 shift on the routed netlists | scan-shift-top | 0ef0de9 |
 | bank cells | 32,000 planned (1.5x allowed) | 18,147 synthesized, 16,556 logic | amo_bank_06 | 6c55bed |
 | spine logic cells | 20,000 planned (1.5x allowed) | 21,148 | saone_amo_02 | 286ddfb |
 | bank utilization | 52% | 52.7% placed, 53.4% signed off | amo_bank_06 | 6c55bed |
 | bank outline | 1.3:1, long edge on the spine | 83.376 x 108.270 um (1.299) | amo_bank_06 | 6c55bed |
 | die | | 225.072 x 226.260 um | saone_amo_02 | 286ddfb |
-| channels between banks | at most 12 um | 5.44 um on the routed top | check-floorplan-top-final | 65f87ea |
+| channels between banks | at most 12 um | 5.44 um on the routed top | check-floorplan-top-final | 0ef0de9 |
 | memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
-| SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) and 0% of the top's 27,357 cells | vt-share | 6c55bed, 65f87ea |
-| RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | saone_amo_07, signoff_08 | 65f87ea, 8fa5f29 |
-| mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 20 of 20, bank 30 of 30 and 20 of 20 | saone_amo_07, signoff_08 | 65f87ea, 8fa5f29 |
+| SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) and 0% of the top's 27,255 cells | vt-share | 6c55bed, 0ef0de9 |
+| RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | saone_amo_09, signoff_08 | 0ef0de9, 8fa5f29 |
+| mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 20 of 20, bank 30 of 30 and 20 of 20 | saone_amo_09, signoff_08 | 0ef0de9, 8fa5f29 |
 
 Known weaknesses:
 
 - One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 9 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
-- The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.6 ps, top IR drop 2.40% of 2.5% on VDD, top port register skew 49.9 ps of 50 ps at SS (``u_wake_egress.in_ready``), and bank 3's port registers 27.2 ps from the spine's of the 30 allowed. The port register skew comes from the tree builder, which leaves the north end of the trunk 30 to 45 ps late, and run saone_amo_08 records the first try at it. The top's full reroute in its ECO stage has moved setup by up to 12 ps, which the stage's 20 ps repair margin covers. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
+- The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.5 ps at FF (a shift link between two spine flops) and IR drop 2.40% of 2.5% on VDD. The top's full reroute in its ECO stage has moved setup by up to 12 ps, which the stage's 20 ps repair margin covers. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows, and the command does not list which, so part of the top has not been checked for DRC.
 - The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
 
