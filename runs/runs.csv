@@ -49,3 +49,5 @@ saone_amo_08_port_leaves,top,signoff,8.3,0,2.3,0,672,4482,24e68f2,2026-12-25,SIG
 saone_amo_09_port_leaves_all,top,cts,,,,,,,0ef0de9,2026-12-25,leaf step counts the scan ports too; 5 leaves rehung; 1125 port registers -30.6 to +35.7 ps from the mean; 825 hold buffers
 saone_amo_09_port_leaves_all,top,grt,13.4,0,16.6,0,,,0ef0de9,2026-12-25,no overflow; fast hold +8.9 ps
 saone_amo_09_port_leaves_all,top,signoff,21.2,0,6.5,0,672,4484,0ef0de9,2026-12-25,ECO hold margin 10 ps; port skew 38.9 ps against 49.9; 1202 hold buffers; 27255 cells; SIGNOFF OPEN with only the drc tool rows; every script passes
+saone_amo_09_port_leaves_all,top,drc,,,,,1120,,8424809,2026-12-25,drc draw --seed 4 on the same GDS; only the memory pad rules; every marker inside a memory
+saone_amo_09_port_leaves_all,top,drc,,,,,1192,,8424809,2026-12-25,drc draw --seed 5 on the same GDS; only the memory pad rules; every marker inside a memory

@@ -62,7 +62,36 @@ Global route had no overflow on any layer. The full ``signoff`` run passes every
 
 The project's scripts all passed on this layout: the four-state check, the scan shift of the bank's 16 chains and of the assembled top's 92, the netlist BIST of the assembled routed netlists with the faulty-memory runs, the bank bench on the bank's final netlist, flat timing, the SLVT share (0 of 27,255 top cells), the memory pad markers, the memory read paths and the floorplan check of the routed top. Each self-test failed as it must.
 
+Other windows
+-------------
+
+Two more draws of the top's DRC windows (``--seed 4`` and ``5``, 3 cores each) ran on this layout's GDS with the committed configuration. Each failed on the two memory pad rules only, and ``make memory-pads``, pointed at each draw's markers, placed all of them inside a memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - M4.W.3
+     - M4.S.2
+     - inside a memory
+     - outside
+   * - default
+     - 668
+     - 4
+     - 672
+     - 0
+   * - seed 4
+     - 1,108
+     - 12
+     - 1,120
+     - 0
+   * - seed 5
+     - 1,172
+     - 20
+     - 1,192
+     - 0
+
 What went unchecked
 -------------------
 
-The layout comes from a build that started at the tree stage of a cached placement, not from a fresh checkout. The placement stages' inputs did not change in commit 0ef0de9, so a fresh ``make signoff`` should rebuild the same placement, but that has not been run. The hold margin is still thin, now on a shift link between two spine flops at FF.
+The layout comes from a build that started at the tree stage of a cached placement, not from a fresh checkout. The placement stages' inputs did not change in commit 0ef0de9, so a fresh ``make signoff`` should rebuild the same placement, but that has not been run. The hold margin is still thin, now on a shift link between two spine flops at FF. The three draws of DRC windows cover 318 window draws of 529 windows, but the command does not list which, so part of the top has not been checked for DRC.
