@@ -51,7 +51,7 @@ The plan was reviewed before design work began by readers who had only the requi
      - The only installed memory models had other pins and ORed writes.
      - medium
      - The project's own 1R1W models with the Liberty's pins, a masked write, an unknown same-row read and a plusarg fault.
-     - ``bist`` and ``bist_fault`` on RTL, and the netlist BIST script on assembled netlists: synthesized, placed, and the routed bank in the routed top after its ECO stage (runs saone_amo_06, saone_amo_07 and saone_amo_09: 1,420 cycles, faults in banks 0, 2 and 3 flagged).
+     - ``bist`` and ``bist_fault`` on RTL, and the netlist BIST script on assembled netlists: synthesized, placed, and the routed bank in the routed top after its ECO stage (runs saone_amo_06, saone_amo_07 and saone_amo_09: 1,420 cycles, faults in banks 0, 2 and 3 flagged, and in bank 1 too on the layout of run saone_amo_09).
    * - R9
      - The first IR-drop split of 0.8% in a bank and 2.2% at the top left the top short.
      - medium

@@ -91,6 +91,16 @@ Two more draws of the top's DRC windows (``--seed 4`` and ``5``, 3 cores each) r
      - 1,192
      - 0
 
+A fault in bank 1
+-----------------
+
+The netlist BIST had flagged faults in banks 0, 2 and 3 only. A sixth run, with memory 2 of bank 1 stuck at 1 on bit 63 of row 127, was added to the script and ran on the assembled routed netlists of this layout. All six runs passed, and APB reported exactly bank 1, memory 2 (result bit 8).
+
+::
+
+   PASS    2.9 s  bist_fault_bank1_memory2
+   gates: 6 passed, 0 failed, 273 s in all
+
 What went unchecked
 -------------------
 

@@ -27,6 +27,7 @@ RUNS = [
     ("bist_fault_bank3_memory1", "+test=bist_fault +seed=9 +fault_bank=3 +fault_memory=1 +fault_value=0 +fault_bit=9", 2),
     ("bist_fault_bank2_memory5", "+test=bist_fault +seed=13 +fault_bank=2 +fault_memory=5", 2),
     ("bist_fault_bank0_memory4", "+test=bist_fault +seed=10 +fault_bank=0 +fault_memory=4 +fault_row=10 +fault_aggressor=11", 2),
+    ("bist_fault_bank1_memory2", "+test=bist_fault +seed=14 +fault_bank=1 +fault_memory=2 +fault_value=1 +fault_bit=63 +fault_row=127", 2),
 ]
 
 # The self-test cuts this flag inside the bank and expects this run to fail

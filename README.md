@@ -31,7 +31,7 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 | atomic latency | at most 12 cycles | 10 | bench `workload` | 29bf364 |
 | pass-through latency | at most 3 cycles | 2 | bench `workload` | 29bf364 |
 | BIST of 24 macros | at most 10,000 cycles | 1,420 on RTL and on the assembled routed netlists | bench `bist`, bist-netlist | 29bf364, 0ef0de9 |
-| faulty macro flagged over APB | exact bank and memory | flagged in banks 0, 2 and 3 on the routed netlists, in all four on RTL | bench `bist_fault`, bist-netlist | 29bf364, 0ef0de9 |
+| faulty macro flagged over APB | exact bank and memory | flagged in each of the four banks, on RTL and on the routed netlists | bench `bist_fault`, bist-netlist | 29bf364, 0ef0de9 |
 | no BIST or scan logic after a memory's read data | none in series | none on the read paths of all six memories of the signed-off bank | read-paths | 00405e6 |
 | scan chains | at most 300 flops, no mixed levels | bank 16 of 217 to 218, spine 28 of 81 to 266; all 92 shift on the routed netlists | scan-shift-top | 0ef0de9 |
 | bank cells | 32,000 planned (1.5x allowed) | 18,147 synthesized, 16,556 logic | amo_bank_06 | 6c55bed |
