@@ -51,3 +51,7 @@ saone_amo_09_port_leaves_all,top,grt,13.4,0,16.6,0,,,0ef0de9,2026-12-25,no overf
 saone_amo_09_port_leaves_all,top,signoff,21.2,0,6.5,0,672,4484,0ef0de9,2026-12-25,ECO hold margin 10 ps; port skew 38.9 ps against 49.9; 1202 hold buffers; 27255 cells; SIGNOFF OPEN with only the drc tool rows; every script passes
 saone_amo_09_port_leaves_all,top,drc,,,,,1120,,8424809,2026-12-25,drc draw --seed 4 on the same GDS; only the memory pad rules; every marker inside a memory
 saone_amo_09_port_leaves_all,top,drc,,,,,1192,,8424809,2026-12-25,drc draw --seed 5 on the same GDS; only the memory pad rules; every marker inside a memory
+saone_amo_09_port_leaves_all,top,drc,,,,,920,,ff730df,2026-12-25,drc draw --seed 6 on the same GDS; only the memory pad rules; every marker inside a memory
+saone_amo_09_port_leaves_all,top,drc,,,,,962,,ff730df,2026-12-25,drc draw --seed 7 on the same GDS; only the memory pad rules; every marker inside a memory
+saone_amo_09_port_leaves_all,top,drc,,,,,440,,ff730df,2026-12-25,drc draw --seed 8 on the same GDS; only the memory pad rules; every marker inside a memory
+saone_amo_09_port_leaves_all,top,drc,,,,,554,,ff730df,2026-12-25,drc draw --seed 9 on the same GDS; only the memory pad rules; every marker inside a memory

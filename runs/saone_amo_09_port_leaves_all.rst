@@ -65,7 +65,7 @@ The project's scripts all passed on this layout: the four-state check, the scan 
 Other windows
 -------------
 
-Two more draws of the top's DRC windows (``--seed 4`` and ``5``, 3 cores each) ran on this layout's GDS with the committed configuration. Each failed on the two memory pad rules only, and ``make memory-pads``, pointed at each draw's markers, placed all of them inside a memory.
+Six more draws of the top's DRC windows (``--seed 4`` to ``9``, 3 cores each) ran on this layout's GDS with the committed configuration. Each failed on the two memory pad rules only, and ``make memory-pads``, pointed at each draw's markers, placed all of them inside a memory.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +90,26 @@ Two more draws of the top's DRC windows (``--seed 4`` and ``5``, 3 cores each) r
      - 20
      - 1,192
      - 0
+   * - seed 6
+     - 920
+     - 0
+     - 920
+     - 0
+   * - seed 7
+     - 962
+     - 0
+     - 962
+     - 0
+   * - seed 8
+     - 440
+     - 0
+     - 440
+     - 0
+   * - seed 9
+     - 546
+     - 8
+     - 554
+     - 0
 
 A fault in bank 1
 -----------------
@@ -104,4 +124,4 @@ The netlist BIST had flagged faults in banks 0, 2 and 3 only. A sixth run, with 
 What went unchecked
 -------------------
 
-The layout comes from a build that started at the tree stage of a cached placement, not from a fresh checkout. The placement stages' inputs did not change in commit 0ef0de9, so a fresh ``make signoff`` should rebuild the same placement, but that has not been run. The hold margin is still thin, now on a shift link between two spine flops at FF. The three draws of DRC windows cover 318 window draws of 529 windows, but the command does not list which, so part of the top has not been checked for DRC.
+The layout comes from a build that started at the tree stage of a cached placement, not from a fresh checkout. The placement stages' inputs did not change in commit 0ef0de9, so a fresh ``make signoff`` should rebuild the same placement, but that has not been run. The hold margin is still thin, now on a shift link between two spine flops at FF. The seven draws of DRC windows cover 742 window draws of 529 windows, but the command does not list which, so part of the top has not been checked for DRC.

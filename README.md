@@ -12,7 +12,7 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 
 The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_09 passes 28 checks, setup (+21.2 ps at SS), hold (+6.5 ps), port skew (38.9 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
 
-The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (494 to 1,192, by the draw of windows). That is a fault of the command, seen in every run with its version 1.6d, one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
+The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (440 to 1,192, by the draw of windows). That is a fault of the command, seen in every run with its version 1.6d, one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
 
 `make signoff` has run in one pass from a fresh checkout four times (runs clean_rebuild_07 to clean_rebuild_11, about 4 hours each at 8 threads), the last at commit 0ed306c, and rebuilt the layouts of runs amo_bank_06 and saone_amo_07 file for file with the same verdicts and every script passing. Run saone_amo_09 was built from the tree stage of that run's cached placement, whose inputs it does not change, and no fresh-checkout `make signoff` has run at its commit yet.
 
@@ -31,7 +31,7 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 | atomic latency | at most 12 cycles | 10 | bench `workload` | 29bf364 |
 | pass-through latency | at most 3 cycles | 2 | bench `workload` | 29bf364 |
 | BIST of 24 macros | at most 10,000 cycles | 1,420 on RTL and on the assembled routed netlists | bench `bist`, bist-netlist | 29bf364, 0ef0de9 |
-| faulty macro flagged over APB | exact bank and memory | flagged in each of the four banks, on RTL and on the routed netlists | bench `bist_fault`, bist-netlist | 29bf364, 0ef0de9 |
+| faulty macro flagged over APB | exact bank and memory | flagged in each of the four banks, on RTL and on the routed netlists | bench `bist_fault`, bist-netlist | 29bf364, ff730df |
 | no BIST or scan logic after a memory's read data | none in series | none on the read paths of all six memories of the signed-off bank | read-paths | 00405e6 |
 | scan chains | at most 300 flops, no mixed levels | bank 16 of 217 to 218, spine 28 of 81 to 266; all 92 shift on the routed netlists | scan-shift-top | 0ef0de9 |
 | bank cells | 32,000 planned (1.5x allowed) | 18,147 synthesized, 16,556 logic | amo_bank_06 | 6c55bed |
@@ -49,7 +49,7 @@ Known weaknesses:
 
 - One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 9 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
 - The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.5 ps at FF (a shift link between two spine flops) and IR drop 2.40% of 2.5% on VDD. The top's full reroute in its ECO stage has moved setup by up to 12 ps, which the stage's 20 ps repair margin covers. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
-- Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows on the layout of run saone_amo_06 or 07, and on three on that of run saone_amo_09, and the command does not list which, so part of the top has not been checked for DRC.
+- Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows on the layout of run saone_amo_06 or 07, and on seven on that of run saone_amo_09, and the command does not list which windows it drew. If the draws are independent, about a fifth of the top's windows fell in none of the seven, so part of the top has not been checked for DRC.
 - The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
 
 ## Using the repository
