@@ -198,7 +198,7 @@ There are 256 barriers, and barrier ``b`` lives in bank ``b[1:0]``. Each barrier
 
 An arrival at a barrier whose target is zero returns NO_TARGET. Otherwise the arrival increments the count and its response carries the new count.
 
-- When the new count is below the target, the arrival is stored as a waiter. If its bank has no free waiter entry at that moment it returns NO_ENTRY instead, and the count does not change. With setups refused beyond 128 reserved entries, this can only happen while a walk still holds entries of an earlier completion.
+- When the new count is below the target, the arrival is stored as a waiter. If its bank has no free waiter entry at that moment it returns NO_ENTRY instead, and the count does not change. With setups refused beyond 128 reserved entries, this can only happen while a walk still holds entries of an earlier completion. A walk returns each waiter entry when it reads it, at most 16 entries ahead of the wakes taken at the port, so a walk held up by ``wake_ready`` keeps the rest of its entries.
 - When the new count equals the target, the barrier completes. The response carries the target. The count returns to zero, the generation increments (modulo 256), and the barrier is armed again with the same target and reservation. One wake is then sent for every waiter of the completed generation: the completing arrival first, then the stored waiters, newest first. Each wake carries the generation before the increment.
 
 A bank sends at most one wake per cycle. Wakes of one barrier come out in the order above. Wakes of different barriers, or of different banks, may interleave in any order. A bank walks one completed barrier at a time. An arrival that completes a barrier while the bank is still walking an earlier completion waits, and so does every later request of that bank, until the walk ends. Arrivals that do not complete a barrier proceed during a walk, including arrivals at the barrier being walked, which count towards its next generation.
@@ -250,7 +250,7 @@ A BIST_CONTROL write with bit 0 set starts a BIST run. The write ends once the c
 
 A BIST run takes these steps. ``req_ready`` falls, and the engine waits until every accepted request has been answered, every wake has been sent and every bank is idle. This waits for as long as ``rsp_ready`` or ``wake_ready`` holds responses or wakes back. All four banks then test their six memories with a March C- test, write zeros to them, and report. When the run is done, BIST_STATUS shows done and BIST_FAIL shows one flag per failing memory. Traffic resumes, and the memories hold zeros, so every word is zero and every barrier is disarmed with no stored waiter. SETUP writes that arrive during a run are held until the run has ended and are then performed.
 
-BIST_STATUS shows running from the accepted start until done, and done from the end of the run until the next start or a reset of either domain. BIST_FAIL reads zero unless done is set. A BIST run takes at most 10,000 core cycles from the end of the start write, with no traffic waiting.
+BIST_STATUS shows running from the accepted start until done, and done from the end of the run until the next start or a reset of either domain. BIST_FAIL reads zero unless done is set. A BIST run takes at most 10,000 core cycles from the end of the start write, with no traffic waiting. With no traffic waiting, ``req_ready`` is low for exactly 1,414 core cycles of a run. The banks take 1,408 of them, because March C- makes ten operations on each of the 128 rows and the clear pass one, each in its own cycle.
 
 Ordering of setups against requests
 -----------------------------------
@@ -302,7 +302,8 @@ The simulation models of the two memory macros inject a fault when you give plus
 - ``+fault_value=0`` makes the bit read as 0 instead.
 - ``+fault_bit=N`` and ``+fault_row=R`` move the fault to bit ``N`` of row ``R``.
 - ``+fault_aggressor=A`` makes it a coupling fault instead of a stuck bit. A write that raises that bit of row ``A`` from 0 to 1 also sets it in the faulty row.
+- ``+fault_every_bank`` in place of ``+fault_bank`` puts the fault in every bank, in memory ``(M + B) mod 6`` of bank ``B``.
 
-In every case a BIST run must flag exactly bit ``6 * B + M`` of BIST_FAIL.
+In every case a BIST run must flag exactly the faulty memories, bit ``6 * B + M`` of BIST_FAIL for memory ``M`` of bank ``B``.
 
 A memory model read and write of one row in the same cycle returns an unknown value. The engine never uses such a read.

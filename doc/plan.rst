@@ -319,7 +319,7 @@ Idle
 BIST and clear pass
 ~~~~~~~~~~~~~~~~~~~
 
-``amo_bist`` owns the memory inputs through the mux in each wrapper whenever ``bist_mode`` is set, and reset sets it. After reset it writes zeros to every row of all six memories (128 cycles) and then pulses ``clear_done_pulse``, which releases the request credits. A ``bist_start`` pulse, which the spine sends only while the bank is idle, lowers ``bist_done`` and runs March C- on all six memories in parallel, followed by the same clear pass. ``bist_mode`` also holds the barrier unit's flops clear (free map, reservation total, walk, wake register), so the bank returns to the state after reset (design review C4). ``bist_done`` then rises with ``bist_fail`` valid, ordered word0, word1, word2, word3, waiter, barrier, and stays high until the next start or reset.
+``amo_bist`` owns the memory inputs through the mux in each wrapper whenever ``bist_mode`` is set, and reset sets it. After reset it writes zeros to every row of all six memories (128 cycles) and then pulses ``clear_done_pulse``, which releases the request credits. A ``bist_start`` pulse, which the spine sends only while the bank is idle, lowers ``bist_done`` and runs March C- on all six memories in parallel, followed by the same clear pass. A pulse that comes while a run or its clear pass is still in progress is ignored. ``bist_mode`` also holds the barrier unit's flops clear (free map, reservation total, walk, wake register), so the bank returns to the state after reset (design review C4). ``bist_done`` then rises with ``bist_fail`` valid, ordered word0, word1, word2, word3, waiter, barrier, and stays high until the next start or reset.
 
 The 64-row barrier table follows the same 128-row sequence with its enables masked for rows 64 to 127, so all six memories finish together. The controller drives every memory input from a flop. The comparators tap the read data in parallel, one byte at a time into a flop, and OR the bytes a cycle later, so no BIST logic sits between a memory's read data and its first functional flop.
 
@@ -420,7 +420,7 @@ Memory BIST
 
 March C- runs six elements over 128 rows, with 10 operations per row: write 0 up, read 0 and write 1 up, read 1 and write 0 up, the same two down, and read 0 up. Each read and write takes one cycle, so a run is 10 x 128 = 1,280 cycles, plus 128 for the clear pass, 1,408 in all. The start and done handshakes across the spine add about a dozen cycles, so a run takes about 1,420 core cycles against the 10,000 that the specification allows. The top-level testbench measured 1,420.
 
-The memory models of the testbench take a stuck-at fault by plusarg, as the interface specification describes, and the ``bist_fault`` runs check that exactly the chosen bank and memory are flagged over APB.
+The memory models of the testbench take a stuck-at fault by plusarg, as the interface specification describes, and the ``bist_fault`` runs check that exactly the faulty memories are flagged over APB, with a fault in one chosen memory or in one memory of every bank. The testbenches also check the length of every run that starts with no traffic waiting: 1,408 cycles with ``bist_done`` low at the bank's port and 1,414 with ``req_ready`` low at the top.
 
 Scan
 ~~~~

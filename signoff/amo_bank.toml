@@ -79,4 +79,5 @@ plusargs = [
   "+test=bist_fault +seed=27 +fault_bank=0 +fault_memory=0",
   "+test=bist_fault +seed=28 +fault_bank=0 +fault_memory=4 +fault_row=10 +fault_aggressor=11",
   "+test=bist_fault +seed=29 +fault_bank=0 +fault_memory=5 +fault_value=0 +fault_bit=9",
+  "+test=bist_fault +seed=30 +fault_bank=0 +fault_memory=2 +fault_row=19 +fault_aggressor=20",
 ]

@@ -14,6 +14,7 @@ module saone_amo_tb;
   localparam int LATENCY = 10;
   localparam int PASSTHROUGH_CYCLES = 2;
   localparam int BIST_LIMIT = 10000;
+  localparam int BIST_READY_LOW = 1414;
   localparam int HELD_AFTER_WALK = 4;
   localparam int HELD_AFTER_OWN_WAKE = 5;
 
@@ -127,6 +128,8 @@ module saone_amo_tb;
   longint       watched_cycle;
   bit           ready_seen;
   longint       ready_fall_cycle;
+  bit           ready_was_high;
+  longint       ready_rise_cycle;
   longint       ready_delay;
   longint       launch_cycle;
 
@@ -274,6 +277,8 @@ module saone_amo_tb;
     watched_cycle = -1;
     ready_seen = 0;
     ready_fall_cycle = -1;
+    ready_was_high = 0;
+    ready_rise_cycle = -1;
     ready_delay = -1;
     launch_cycle = -1;
     rsp_ready_percent = 100;
@@ -654,6 +659,13 @@ module saone_amo_tb;
     ready_seen = req_ready;
   end
 
+  // Note the last edge at which req_ready rose
+  always @(posedge clk) begin : ready_rise_monitor
+    if (!ready_was_high && req_ready)
+      ready_rise_cycle = cycle;
+    ready_was_high = req_ready;
+  end
+
   // Responses and wakes
 
   // Time a held completion from the last wake of the walk ahead of it
@@ -978,6 +990,16 @@ module saone_amo_tb;
     command = apb_command(APB_BIST_WAIT, 0, REG_BIST_STATUS, '0, 1);
     command.fresh = fresh;
     apb_run(command);
+  endtask
+
+  // Check how long req_ready stayed low for a run with no traffic waiting
+  task automatic bist_check_ready_low();
+    while (!req_ready || ready_rise_cycle < ready_fall_cycle)
+      @(posedge clk);
+    $display("%s: req_ready low for %0d cycles of the run", test, ready_rise_cycle - ready_fall_cycle);
+    if (ready_rise_cycle - ready_fall_cycle != BIST_READY_LOW)
+      fail($sformatf("req_ready low for %0d cycles of a run with no traffic waiting, expected %0d",
+                     ready_rise_cycle - ready_fall_cycle, BIST_READY_LOW));
   endtask
 
   // Check the result of a finished run
@@ -1692,6 +1714,95 @@ module saone_amo_tb;
     setup_barrier(second, 0, EXPECT_ACCEPT);
   endtask
 
+  // Walk a short list at the bottom of the map while a long one stays stored above it, then fill every entry
+  task automatic lists_around_walk(int bank, int boundary);
+    int low;
+    int high;
+    int rest;
+    int high_waiters;
+    low = 96 + bank;
+    high = 100 + bank;
+    rest = 104 + bank;
+    high_waiters = 8 * boundary - 4;
+
+    // Take entries from the bottom of the map again
+    // A store and a completion leave the pre-picked entry at 0 or 1, whatever the earlier walks returned.
+    setup_barrier(low, 2, EXPECT_ACCEPT);
+    repeat (2) arrive(low);
+    wait_quiet();
+
+    // Store the short list in group 0 and the long one up to the middle of the boundary group
+    setup_barrier(low, 9, EXPECT_ACCEPT);
+    setup_barrier(high, high_waiters + 1, EXPECT_ACCEPT);
+    setup_barrier(rest, WAITERS - 7 - high_waiters, EXPECT_ACCEPT);
+    repeat (8) arrive(low);
+    repeat (high_waiters) arrive(high);
+    wait_quiet();
+
+    // Complete the short list, then fill all 128 entries, during its walk on odd boundaries
+    arrive(low);
+    if (boundary % 2 == 0)
+      wait_quiet();
+    for (int n = 0; n < 8 || n < WAITERS - 8 - high_waiters; n++) begin
+      if (n < WAITERS - 8 - high_waiters)
+        arrive(rest);
+      if (n < 8)
+        arrive(low);
+    end
+    wait_quiet();
+
+    // Complete all three, the long list first
+    arrive(high);
+    arrive(low);
+    arrive(rest);
+    wait_quiet();
+    setup_barrier(low, 0, EXPECT_ACCEPT);
+    setup_barrier(high, 0, EXPECT_ACCEPT);
+    setup_barrier(rest, 0, EXPECT_ACCEPT);
+  endtask
+
+  // Stall the walk of a full list and arrive at its barrier until the bank runs out of entries
+  task automatic no_entry_in_bank(int bank);
+    int low;
+    int high;
+    int no_entries;
+    low = 96 + bank;
+    high = 100 + bank;
+    setup_barrier(low, 9, EXPECT_ACCEPT);
+    setup_barrier(high, 121, EXPECT_ACCEPT);
+
+    // Fill all 128 entries with two interleaved lists
+    for (int n = 0; n < 120; n++) begin
+      arrive(high);
+      if (n % 15 == 0)
+        arrive(low);
+    end
+    wait_quiet();
+
+    // Complete the long list with wake_ready low, then arrive at it again
+    wake_stop = 1;
+    arrive(high);
+    wait_answered();
+    wait_cycles(50);
+    no_entries = model.status_count[4];
+    repeat (30) arrive(high);
+    wait_answered();
+    no_entries = model.status_count[4] - no_entries;
+    progress($sformatf("bank %0d answered %0d of 30 arrivals NO_ENTRY behind a stalled walk of 120 waiters", bank, no_entries));
+    if (no_entries == 0)
+      fail($sformatf("bank %0d answered no arrival NO_ENTRY while a stalled walk held 120 entries and 8 were stored", bank));
+    wake_stop = 0;
+    wait_quiet();
+
+    // Complete both lists and disarm
+    for (int n = model.count[high]; n > 0 && n < 121; n++)
+      arrive(high);
+    arrive(low);
+    wait_quiet();
+    setup_barrier(low, 0, EXPECT_ACCEPT);
+    setup_barrier(high, 0, EXPECT_ACCEPT);
+  endtask
+
   task automatic run_barriers();
     progress("reservation limits in every bank");
     for (int bank = 0; bank < 4; bank++)
@@ -1723,6 +1834,15 @@ module saone_amo_tb;
     progress("response time of completions held behind a walk in every bank");
     for (int bank = 0; bank < 4; bank++)
       held_completion_timing(bank);
+
+    progress("short lists walked below a long stored list in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      for (int boundary = 1; boundary < 16; boundary++)
+        lists_around_walk(bank, boundary);
+
+    progress("NO_ENTRY behind a stalled walk of a full list in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      no_entry_in_bank(bank);
 
     progress("reservation limit in one bank");
     setup_barrier(1, 66, EXPECT_ACCEPT);
@@ -2152,6 +2272,34 @@ module saone_amo_tb;
     wait_quiet();
   endtask
 
+  // Arm a barrier of bank 3 while the bank grants its last request credits after rst_n, with its requests waiting
+  // The release of rst_n moves by one core cycle against pclk in each round, so that the setup reaches the bank in
+  // each cycle of the grant in turn. Every credit the spine holds beyond the bank's nine entries loses a request.
+  task automatic setup_at_credit_grant(int pclk_edges, int shift);
+    wait_quiet();
+    rsp_stop = 1;
+    #(clock_offset());
+    fork
+      pulse_reset(1, 0, RESET_NS + real'(shift));
+      begin
+        wait_cycles(6);
+        for (int n = 0; n < 40; n++)
+          void'(send(OP_FETCH_ADD, bank_word(3, 200 + n), 64'd1, '0));
+      end
+    join
+
+    // Write the setup near the end of the grant and keep responses back until the bank is full
+    repeat (pclk_edges) @(posedge pclk);
+    fork
+      setup_barrier(251, 1, EXPECT_ACCEPT);
+      begin
+        wait_cycles(300);
+        rsp_stop = 0;
+      end
+    join
+    wait_quiet(5000);
+  endtask
+
   task automatic run_resets();
     progress("rst_n while stalled walks hold wakes in every bank");
     core_reset_with_wakes();
@@ -2190,6 +2338,13 @@ module saone_amo_tb;
 
     progress("long core reset seen over APB");
     long_core_reset();
+
+    progress("SETUP write at each cycle of the request credit grant after rst_n");
+    for (int pclk_edges = 12; pclk_edges <= 13; pclk_edges++)
+      for (int shift = 0; shift < 10; shift++)
+        setup_at_credit_grant(pclk_edges, shift);
+    arrive(251);
+    wait_quiet();
   endtask
 
   initial begin : test_resets
@@ -2341,6 +2496,9 @@ module saone_amo_tb;
       apb_reset_in_bist(real'(offset) * PCLK_NS);
     for (int offset = 1; offset <= 4; offset++)
       apb_reset_in_bist(run_ns - real'(offset) * 1.5 * PCLK_NS);
+
+    progress("presetn late in a run, then a start held until the run ends");
+    apb_reset_in_bist(run_ns - 400.0);
 
     progress("rst_n alone during a second run");
     bist_start();
@@ -2512,6 +2670,7 @@ module saone_amo_tb;
     bist_start_with(new_request(OP_FETCH_ADD, '0, '0, '0), 0, 0);
     ready_delay = ready_fall_cycle - launch_cycle;
     bist_wait_done();
+    bist_check_ready_low();
     $display("FIGURE bist_cycles %0d", bist_took);
     $display("%s: req_ready fell %0d cycles after the start write was driven", test, ready_delay);
     bist_check_result('0);
@@ -2604,29 +2763,59 @@ module saone_amo_tb;
     end
   end
 
+  // Memory of a bank that the model makes faulty, or -1
+  function automatic int faulty_memory(int bank, int fault_bank, int fault_memory, bit every_bank);
+    if (every_bank)
+      return (fault_memory + bank) % BANK_MEMORIES;
+    return (bank == fault_bank) ? fault_memory : -1;
+  endfunction
+
+  // Pick a word outside every faulty memory
+  function automatic logic [31:0] healthy_word(int fault_bank, int fault_memory, bit every_bank);
+    int bank;
+    int memory;
+    if (!every_bank)
+      return bank_word((fault_bank + 1 + $urandom_range(2)) % 4, $urandom_range(511));
+    bank = $urandom_range(3);
+    memory = faulty_memory(bank, fault_bank, fault_memory, every_bank);
+    if (memory < 0 || memory > 3)
+      return bank_word(bank, $urandom_range(511));
+    return bank_word(bank, 128 * ((memory + 1 + $urandom_range(2)) % 4) + $urandom_range(127));
+  endfunction
+
   task automatic run_bist_fault();
     int          fault_bank;
     int          fault_memory;
+    bit          every_bank;
     logic [23:0] failures;
     failures = '0;
     fault_bank = -1;
     fault_memory = -1;
-    if ($value$plusargs("fault_bank=%d", fault_bank) && $value$plusargs("fault_memory=%d", fault_memory))
-      failures[6 * fault_bank + fault_memory] = 1'b1;
-    progress($sformatf("BIST with a fault in bank %0d memory %0d", fault_bank, fault_memory));
+    every_bank = $test$plusargs("fault_every_bank") && $value$plusargs("fault_memory=%d", fault_memory);
+    if (every_bank) begin
+      for (int bank = 0; bank < 4; bank++)
+        failures[6 * bank + faulty_memory(bank, fault_bank, fault_memory, every_bank)] = 1'b1;
+      progress($sformatf("BIST with a fault in every bank, from memory %0d of bank 0 on", fault_memory));
+    end else begin
+      if ($value$plusargs("fault_bank=%d", fault_bank) && $value$plusargs("fault_memory=%d", fault_memory))
+        failures[6 * fault_bank + fault_memory] = 1'b1;
+      progress($sformatf("BIST with a fault in bank %0d memory %0d", fault_bank, fault_memory));
+    end
 
-    // Keep traffic away from the faulty bank
-    repeat (400) send_random_atomic(bank_word((fault_bank + 1 + $urandom_range(2)) % 4, $urandom_range(511)));
+    // Keep traffic away from the faulty memories
+    repeat (400) send_random_atomic(healthy_word(fault_bank, fault_memory, every_bank));
     wait_quiet();
     bist_start();
     bist_wait_done();
+    bist_check_ready_low();
     bist_check_result(failures);
 
     progress("traffic after the run, and a second run");
-    repeat (400) send_random_atomic(bank_word((fault_bank + 1 + $urandom_range(2)) % 4, $urandom_range(511)));
+    repeat (400) send_random_atomic(healthy_word(fault_bank, fault_memory, every_bank));
     wait_quiet();
     bist_start();
     bist_wait_done();
+    bist_check_ready_low();
     bist_check_result(failures);
 
     progress("either reset clears the result");
@@ -2655,6 +2844,56 @@ module saone_amo_tb;
   end
 
   // Setups held by the engine
+
+  // Hold one response or one wake at its port, start a run, and write a SETUP while the run drains
+  task automatic setup_during_drain(bit wake, int barrier, int new_target);
+    logic [31:0] status;
+    string       held;
+    held = wake ? "wake" : "response";
+
+    // Leave a single word waiting at the egress port
+    if (wake) begin
+      setup_barrier(32, 1, EXPECT_ACCEPT);
+      wake_stop = 1;
+      arrive(32);
+      wait_answered();
+    end else begin
+      rsp_stop = 1;
+      void'(send(OP_FETCH_ADD, bank_word(2, 77), 64'd1, '0));
+    end
+    wait_cycles(40);
+    bist_start();
+
+    // Check that the run does not end while the word is held, well past a full run
+    for (int poll = 0; poll < 5; poll++) begin
+      wait_cycles(500);
+      apb_raw(0, REG_BIST_STATUS, '0);
+      status = apb_read_data;
+      if (apb_error || status != 32'h2)
+        fail($sformatf("BIST_STATUS reads %h %s while a %s waits at the port, expected running", status,
+                       response_name(apb_error), held));
+    end
+
+    // Check that the SETUP write ends only after the run
+    fork
+      begin
+        setup_barrier(barrier, new_target, EXPECT_ACCEPT);
+        apb_raw(0, REG_BIST_STATUS, '0, 1);
+        status = apb_read_data;
+        if (apb_error || status != 32'h5)
+          fail($sformatf("BIST_STATUS reads %h %s after a SETUP written during the drain, expected done", status,
+                         response_name(apb_error)));
+      end
+      begin
+        wait_cycles(300);
+        wake_stop = 0;
+        rsp_stop = 0;
+      end
+    join
+    bist_check_result('0);
+    repeat (new_target) arrive(barrier);
+    wait_quiet();
+  endtask
 
   task automatic run_setups();
     progress("back-to-back setups into one bank during the clear pass");
@@ -2725,6 +2964,12 @@ module saone_amo_tb;
     repeat (2) arrive(18);
     arrive(26);
     wait_quiet();
+
+    progress("setup during a drain held by one wake at the port");
+    setup_during_drain(1, 33, 3);
+
+    progress("setup during a drain held by one response at the port");
+    setup_during_drain(0, 39, 2);
   endtask
 
   initial begin : test_setups

@@ -81,6 +81,11 @@ module amo_regfile_model #(
       memory = 5;
     if ($value$plusargs("fault_bank=%d", fault_bank) && $value$plusargs("fault_memory=%d", fault_memory))
       faulty = (bank == fault_bank) && (memory == fault_memory);
+
+    // Place the fault in every bank, in a memory that moves on by one from bank to bank
+    if ($test$plusargs("fault_every_bank") && $value$plusargs("fault_memory=%d", fault_memory))
+      faulty = (memory >= 0) && (memory == (fault_memory + bank) % 6);
+
     if ($value$plusargs("fault_value=%d", fault_value))
       stuck_value = (fault_value != 0);
     if (!$value$plusargs("fault_bit=%d", fault_bit) || fault_bit < 0 || fault_bit > 63)

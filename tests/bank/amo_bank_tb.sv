@@ -5,6 +5,9 @@ module amo_bank_tb;
 
   localparam int CLEAR_ROWS = 128;
 
+  // March C- makes ten operations on each row and the clear pass one, each in its own cycle
+  localparam int BIST_CYCLES = 11 * CLEAR_ROWS;
+
   // The memory model numbers a bank that stands alone as bank 0
   localparam int MODEL_BANK = 0;
 
@@ -90,6 +93,9 @@ module amo_bank_tb;
   longint   wakes;
   longint   last_response_cycle;
   longint   shortest_latency;
+  logic     done_seen;
+  longint   done_fall_cycle;
+  longint   done_rise_cycle;
 
   // Reference model
   logic [63:0] words [512];
@@ -339,6 +345,15 @@ module amo_bank_tb;
         sent_cycle.push_back(cycle);
       end
     end
+  end
+
+  // Time the edges at which bist_done changes
+  always @(posedge clk) begin
+    if (done_seen === 1'b1 && bist_done === 1'b0)
+      done_fall_cycle = cycle;
+    if (done_seen === 1'b0 && bist_done === 1'b1)
+      done_rise_cycle = cycle;
+    done_seen <= bist_done;
   end
 
   // Stop a run that hangs
@@ -625,10 +640,12 @@ module amo_bank_tb;
   task automatic test_bist(logic [BANK_MEMORIES-1:0] expected);
     longint started;
     int     grants_before;
+    bit     timed;
     $display("test: BIST on an idle bank, fail flags %b expected", expected);
     drain();
     wait_cycles(5);
     grants_before = credits_granted;
+    timed = bist_done;
     start_bist();
     started = cycle;
     wait_cycles(4);
@@ -641,9 +658,42 @@ module amo_bank_tb;
       fail("BIST did not finish");
     if (bist_fail !== expected)
       fail($sformatf("BIST fail %b, expected %b", bist_fail, expected));
+
+    // Time a run whose start lowered bist_done
+    @(posedge clk);
+    if (timed) begin
+      $display("  bist_done low for %0d cycles", done_rise_cycle - done_fall_cycle);
+      if (done_rise_cycle - done_fall_cycle != BIST_CYCLES)
+        fail($sformatf("bist_done low for %0d cycles, expected %0d", done_rise_cycle - done_fall_cycle, BIST_CYCLES));
+    end
     wait_cycles(20);
     if (credits_granted != grants_before)
       fail("request credits granted by a BIST run");
+    model_reset();
+  endtask
+
+  // Pulse bist_start again in the clear pass of a run, which must still end with its flags
+  task automatic test_start_in_clear(logic [BANK_MEMORIES-1:0] expected);
+    int offset;
+    offset = $urandom_range(CLEAR_ROWS - 8, 8);
+    $display("test: second start %0d cycles into the clear pass of a run", offset);
+    drain();
+    wait_cycles(5);
+    start_bist();
+    while (bist_done)
+      @(posedge clk);
+    wait_cycles(BIST_CYCLES - CLEAR_ROWS + offset);
+    if (bist_done || !idle)
+      fail($sformatf("bist_done %b idle %b in the clear pass, expected 0 and 1", bist_done, idle));
+    start_bist();
+    while (!bist_done && cycle - done_fall_cycle < 10000)
+      @(posedge clk);
+    if (!bist_done)
+      fail("BIST did not finish after a second start");
+    wait_cycles(20);
+    $display("  BIST done, fail %b", bist_fail);
+    if (!bist_done || bist_fail !== expected)
+      fail($sformatf("BIST done %b fail %b after a second start, expected 1 and %b", bist_done, bist_fail, expected));
     model_reset();
   endtask
 
@@ -769,6 +819,9 @@ module amo_bank_tb;
     wakes = 0;
     last_response_cycle = 0;
     shortest_latency = 1000;
+    done_seen = 1'bx;
+    done_fall_cycle = -1;
+    done_rise_cycle = -1;
     next_handle = 32'h100;
     refusals = 0;
     foreach (status_seen[i])
@@ -813,12 +866,15 @@ module amo_bank_tb;
         test_random(5);
         test_bist('0);
         test_cleared("BIST");
+        test_bist('0);
         test_random(5);
       end
       "bist_fault": begin
         if (fault_flags() == '0)
           fail($sformatf("bist_fault needs +fault_bank=%0d and +fault_memory from 0 to %0d", MODEL_BANK, BANK_MEMORIES - 1));
         test_bist(fault_flags());
+        test_bist(fault_flags());
+        test_start_in_clear(fault_flags());
       end
       "resets": begin
         test_reset_in_traffic();
