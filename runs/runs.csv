@@ -55,3 +55,7 @@ saone_amo_09_port_leaves_all,top,drc,,,,,920,,ff730df,2026-12-25,drc draw --seed
 saone_amo_09_port_leaves_all,top,drc,,,,,962,,ff730df,2026-12-25,drc draw --seed 7 on the same GDS; only the memory pad rules; every marker inside a memory
 saone_amo_09_port_leaves_all,top,drc,,,,,440,,ff730df,2026-12-25,drc draw --seed 8 on the same GDS; only the memory pad rules; every marker inside a memory
 saone_amo_09_port_leaves_all,top,drc,,,,,554,,ff730df,2026-12-25,drc draw --seed 9 on the same GDS; only the memory pad rules; every marker inside a memory
+clean_rebuild_12,bank,signoff,3.8,,6.4,,0,,c682f02,2026-12-25,make signoff THREADS=8 from a fresh checkout in 3 h 24 min; SIGNOFF PASS; final netlist identical to amo_bank_06
+clean_rebuild_12,top,signoff,21.2,0,6.5,0,672,4484,c682f02,2026-12-25,same run; SIGNOFF OPEN with only the drc tool rows; every script passes; final netlist identical to saone_amo_09
+signoff_10_mutant_draws,bank,mutants,,,,,,,7360891,2026-12-25,mutants --seed 1 to 3 on the new benches: 28 29 and 30 of 30; 20 of 20 each; 3 survivors left with reasons (one mutant drawn twice)
+signoff_10_mutant_draws,top,mutants,,,,,,,7360891,2026-12-25,mutants --seed 1 to 3 on the new benches: 29 of 30 each; 19 20 and 20 of 20; 4 survivors left with reasons

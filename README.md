@@ -14,7 +14,7 @@ The top level is routed to GDS, with its clock tree balanced against the bank's 
 
 The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (440 to 1,192, by the draw of windows). That is a fault of the command, seen in every run with its version 1.6d, one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
 
-`make signoff` has run in one pass from a fresh checkout four times (runs clean_rebuild_07 to clean_rebuild_11, about 4 hours each at 8 threads), the last at commit 0ed306c, and rebuilt the layouts of runs amo_bank_06 and saone_amo_07 file for file with the same verdicts and every script passing. Run saone_amo_09 was built from the tree stage of that run's cached placement, whose inputs it does not change, and no fresh-checkout `make signoff` has run at its commit yet.
+`make signoff` has run in one pass from a fresh checkout five times (runs clean_rebuild_07 to clean_rebuild_12, 3.5 to 4 hours each at 8 threads). The last, at commit c682f02, rebuilt the layouts of runs amo_bank_06 and saone_amo_09 file for file, with the same verdicts and every script passing.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -43,11 +43,12 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 | memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
 | SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) and 0% of the top's 27,255 cells | vt-share | 6c55bed, 0ef0de9 |
 | RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | saone_amo_09, signoff_08 | 0ef0de9, 8fa5f29 |
-| mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 20 of 20, bank 30 of 30 and 20 of 20 | saone_amo_09, signoff_08 | 0ef0de9, 8fa5f29 |
+| mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 20 of 20, bank 30 of 30 and 20 of 20; in three other draws at least 29 of 30 and 19 of 20 (top), 28 of 30 and 20 of 20 (bank) | signoff_10 | 7360891 |
 
 Known weaknesses:
 
-- One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 9 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
+- One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 10 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
+- Three other mutant draws at each level (run signoff_10) left six mutants that the benches cannot catch: the core reset synchronizer's output flop without its asynchronous reset, which the specification's tolerance of four `clk` edges allows, and five that were reasoned to change nothing at the ports (a queue count bit, a memory's read enable, a configuration agent flag, and two reset terms that the clear pass overrides). The reasoning was not checked by a formal tool.
 - The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.5 ps at FF (a shift link between two spine flops) and IR drop 2.40% of 2.5% on VDD. The top's full reroute in its ECO stage has moved setup by up to 12 ps, which the stage's 20 ps repair margin covers. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows on the layout of run saone_amo_06 or 07, and on seven on that of run saone_amo_09, and the command does not list which windows it drew. If the draws are independent, about a fifth of the top's windows fell in none of the seven, so part of the top has not been checked for DRC.
 - The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
