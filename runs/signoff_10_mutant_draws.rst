@@ -94,7 +94,19 @@ Six mutants survive the new benches. None of them was shown equivalent by a form
 - The reset value of ``bist_mode`` inverted (bank, seeds 1 and 3). It differs only in the reset cycles, in which every memory enable is low either way, and the clear pass that follows sets it.
 - The reset term of the barrier unit's free map (bank, seed 1). The clear pass clears the map from the next edge. In lock step against the original, the only difference was ``rsp_data`` for one cycle while ``rsp_valid`` was low, where the word has no meaning.
 
+Full sign-off with the new benches
+----------------------------------
+
+The full ``signoff`` run then ran at both levels at commit 149037e, on the layouts of runs amo_bank_06 and saone_amo_09, with ``--record``. The recorded figures did not change.
+
+::
+
+   SIGNOFF PASS amo_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN saone_amo (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+   fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' ...
+   fail rule/M4.W.3: 668 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+
 What went unchecked
 -------------------
 
-Only these three further draws were run, and the reasoning for the six survivors is not a proof. The new checks ran on RTL at both levels, in the sign-off's gate-level simulation of the routed netlists of runs amo_bank_06 and saone_amo_09 (24 of 24 items at each level), in the netlist BIST of the assembled routed netlists (6 runs pass) and in the bank bench on the bank's final netlist (20 runs pass, the self-test fails as it must). The rest of the sign-off was not run again, since no RTL or layout changed.
+Only these three further draws were run, and the reasoning for the six survivors is not a proof. The new checks ran on RTL at both levels, in the sign-off's gate-level simulation of the routed netlists of runs amo_bank_06 and saone_amo_09 (24 of 24 items at each level), in the netlist BIST of the assembled routed netlists (6 runs pass) and in the bank bench on the bank's final netlist (20 runs pass, the self-test fails as it must).
