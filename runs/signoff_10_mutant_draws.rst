@@ -94,6 +94,31 @@ Six mutants survive the new benches. None of them was shown equivalent by a form
 - The reset value of ``bist_mode`` inverted (bank, seeds 1 and 3). It differs only in the reset cycles, in which every memory enable is low either way, and the clear pass that follows sets it.
 - The reset term of the barrier unit's free map (bank, seed 1). The clear pass clears the map from the next edge. In lock step against the original, the only difference was ``rsp_data`` for one cycle while ``rsp_valid`` was low, where the word has no meaning.
 
+Two more draws
+--------------
+
+Draws ``--seed 4`` and ``5`` then ran on the new benches at commit 333066b. The top's seed 4 draw fails the bar of 85% for all mutants, with 25 of 30 caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bank
+     - top
+   * - seed 4
+     - 29 of 30, 20 of 20
+     - 25 of 30 (fail), 18 of 20
+   * - seed 5
+     - 28 of 30, 19 of 20
+     - 27 of 30, 20 of 20
+
+The survivors are these, by what they change:
+
+- spine: the BIST sequencer's quiet check without the response buffers, the response merge's round-robin pointer, a configuration agent register loaded in every cycle, and the skid buffer's clock gate on an inverted clock;
+- barrier unit: the setup refusal on a barrier being walked (``u_bank2``), and two mutants of the free-map search that hand out more than one entry of a group;
+- BIST: the read-1 compare of ``u_bank2`` stuck at a match;
+- reset terms and idle pins: the queue's held count bit 2 after reset, the hazard stage's select reset, the BIST row reset, a barrier table read enable, a memory write clock inverted, and again the core reset synchronizer.
+
 Full sign-off with the new benches
 ----------------------------------
 
@@ -109,4 +134,4 @@ The full ``signoff`` run then ran at both levels at commit 149037e, on the layou
 What went unchecked
 -------------------
 
-Only these three further draws were run, and the reasoning for the six survivors is not a proof. The new checks ran on RTL at both levels, in the sign-off's gate-level simulation of the routed netlists of runs amo_bank_06 and saone_amo_09 (24 of 24 items at each level), in the netlist BIST of the assembled routed netlists (6 runs pass) and in the bank bench on the bank's final netlist (20 runs pass, the self-test fails as it must).
+Only five further draws were run, the survivors of the last two are not yet caught, and the reasoning for the six survivors of the first three is not a proof. The new checks ran on RTL at both levels, in the sign-off's gate-level simulation of the routed netlists of runs amo_bank_06 and saone_amo_09 (24 of 24 items at each level), in the netlist BIST of the assembled routed netlists (6 runs pass) and in the bank bench on the bank's final netlist (20 runs pass, the self-test fails as it must).
