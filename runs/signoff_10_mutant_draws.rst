@@ -97,27 +97,45 @@ Six mutants survive the new benches. None of them was shown equivalent by a form
 Two more draws
 --------------
 
-Draws ``--seed 4`` and ``5`` then ran on the new benches at commit 333066b. The top's seed 4 draw fails the bar of 85% for all mutants, with 25 of 30 caught.
+Draws ``--seed 4`` and ``5`` then ran on these benches. The top's seed 4 draw failed the bar of 85% for all mutants, with 25 of 30 caught. Three more checks followed: a SETUP written while its barrier's walk is held by ``wake_ready`` must be refused, in every bank; free entries left at 80, 83 and 112 must all be handed out again before the 128th waiter, in the top bench and the bank bench; and 24 responses or 20 wakes held at the ports while a BIST run is started must keep it running.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - bank
-     - top
+     - bank, before
+     - bank, after
+     - top, before
+     - top, after
+   * - default
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - seed 3
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 19 of 20
    * - seed 4
      - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
      - 25 of 30 (fail), 18 of 20
+     - 25 of 30 (fail), 19 of 20
    * - seed 5
      - 28 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 27 of 30, 20 of 20
      - 27 of 30, 20 of 20
 
-The survivors are these, by what they change:
+The setup refusal and the two free-map mutants are now caught. The top's seed 4 draw still fails, with five survivors in its draw of all mutants:
 
-- spine: the BIST sequencer's quiet check without the response buffers, the response merge's round-robin pointer, a configuration agent register loaded in every cycle, and the skid buffer's clock gate on an inverted clock;
-- barrier unit: the setup refusal on a barrier being walked (``u_bank2``), and two mutants of the free-map search that hand out more than one entry of a group;
-- BIST: the read-1 compare of ``u_bank2`` stuck at a match;
-- reset terms and idle pins: the queue's held count bit 2 after reset, the hazard stage's select reset, the BIST row reset, a barrier table read enable, a memory write clock inverted, and again the core reset synchronizer.
+- the BIST sequencer's quiet check without the response buffers, which the held-traffic check did not catch, since the merge and egress registers are full whenever a response waits in a buffer and so block the check on their own;
+- the response merge's round-robin pointer, which only changes which bank is served first, and the specification leaves the order between banks free;
+- the core reset synchronizer and the queue's held count bit 2, as above;
+- a barrier table's write clock inverted, which writes half a cycle early and differs only where the memory model returns an unknown word for a same-row read and write, which the bank never makes.
+
+Also open are the read-1 compare of ``u_bank2``'s BIST (seed 5), which needs a stuck-at-0 fault in that bank's barrier table and is missed by the top bench's fault runs, a barrier table read enable, a configuration agent register loaded in every cycle and the ingress skid buffer's clock gate on an inverted clock (seeds 4 and 5), the hazard stage's select reset and the BIST row reset (bank, seeds 4 and 5), and a walk start term in ``u_bank3`` that the seed 3 control draw now leaves, after the longer barrier runs changed the random traffic that had caught it. A fault run that moved the stuck-at-0 fault into every bank caught the ``u_bank2`` compare but left a ``u_bank3`` compare of the default draw, so it was not kept.
 
 Full sign-off with the new benches
 ----------------------------------
@@ -134,4 +152,4 @@ The full ``signoff`` run then ran at both levels at commit 149037e, on the layou
 What went unchecked
 -------------------
 
-Only five further draws were run, the survivors of the last two are not yet caught, and the reasoning for the six survivors of the first three is not a proof. The new checks ran on RTL at both levels, in the sign-off's gate-level simulation of the routed netlists of runs amo_bank_06 and saone_amo_09 (24 of 24 items at each level), in the netlist BIST of the assembled routed netlists (6 runs pass) and in the bank bench on the bank's final netlist (20 runs pass, the self-test fails as it must).
+Only five further draws were run, the top's seed 4 draw still fails its bar, and the reasoning for the survivors is not a proof. The new checks ran on RTL at both levels, in the sign-off's gate-level simulation of the routed netlists of runs amo_bank_06 and saone_amo_09 (24 of 24 items at each level), in the netlist BIST of the assembled routed netlists (6 runs pass) and in the bank bench on the bank's final netlist (20 runs pass, the self-test fails as it must).

@@ -1803,6 +1803,47 @@ module saone_amo_tb;
     setup_barrier(high, 0, EXPECT_ACCEPT);
   endtask
 
+  // Free entries 80, 83 and 112 below a full map and refill from them, then fill every entry of the bank
+  task automatic gaps_around_group_ten(int bank);
+    int stored;
+    int gapped;
+    int rest;
+    stored = 108 + bank;
+    gapped = 112 + bank;
+    rest = 116 + bank;
+
+    // Take entries from the bottom of the map again
+    setup_barrier(gapped, 2, EXPECT_ACCEPT);
+    repeat (2) arrive(gapped);
+    wait_quiet();
+
+    // Store entries 0 to 119, with the gapped barrier in 80, 83 and 112
+    setup_barrier(stored, 118, EXPECT_ACCEPT);
+    setup_barrier(gapped, 4, EXPECT_ACCEPT);
+    for (int entry = 0; entry < 120; entry++)
+      arrive((entry == 80 || entry == 83 || entry == 112) ? gapped : stored);
+    wait_quiet();
+
+    // Return the three entries, leaving 120 picked and 121 to 127 free
+    arrive(gapped);
+    wait_quiet();
+    setup_barrier(gapped, 0, EXPECT_ACCEPT);
+
+    // Refill from entry 80 first, then fill the last 11 entries
+    // A search that takes 80 together with 83 or 112 drops entry 80, so the last arrival gets NO_ENTRY.
+    setup_barrier(rest, 12, EXPECT_ACCEPT);
+    repeat (11) arrive(rest);
+    wait_quiet();
+    progress($sformatf("bank %0d stored 128 waiters after refilling from entries 80, 83 and 112", bank));
+
+    // Complete both lists and disarm
+    arrive(stored);
+    arrive(rest);
+    wait_quiet();
+    setup_barrier(stored, 0, EXPECT_ACCEPT);
+    setup_barrier(rest, 0, EXPECT_ACCEPT);
+  endtask
+
   task automatic run_barriers();
     progress("reservation limits in every bank");
     for (int bank = 0; bank < 4; bank++)
@@ -1843,6 +1884,10 @@ module saone_amo_tb;
     progress("NO_ENTRY behind a stalled walk of a full list in every bank");
     for (int bank = 0; bank < 4; bank++)
       no_entry_in_bank(bank);
+
+    progress("refill from gaps around group 10 in every bank");
+    for (int bank = 0; bank < 4; bank++)
+      gaps_around_group_ten(bank);
 
     progress("reservation limit in one bank");
     setup_barrier(1, 66, EXPECT_ACCEPT);
@@ -2895,6 +2940,67 @@ module saone_amo_tb;
     wait_quiet();
   endtask
 
+  // Hold responses or wakes of every bank in the spine, and check that a run waits for all of them
+  task automatic bist_behind_held_traffic(bit wake);
+    logic [31:0] status;
+    string       held;
+    held = wake ? "wakes" : "responses";
+
+    // Fill the per-bank buffers behind the egress port
+    if (wake) begin
+      for (int bank = 0; bank < 4; bank++)
+        setup_barrier(56 + bank, 1, EXPECT_ACCEPT);
+      wake_stop = 1;
+      for (int round = 0; round < 5; round++)
+        for (int bank = 0; bank < 4; bank++)
+          arrive(56 + bank);
+      wait_answered();
+    end else begin
+      rsp_stop = 1;
+      for (int round = 0; round < 6; round++)
+        for (int bank = 0; bank < 4; bank++)
+          void'(send(OP_FETCH_ADD, bank_word(bank, $urandom_range(511)), 64'd1, '0));
+    end
+    wait_cycles(60);
+    bist_start();
+
+    // Check that the run stays running, well past a full run
+    for (int poll = 0; poll < 3; poll++) begin
+      wait_cycles(600);
+      apb_raw(0, REG_BIST_STATUS, '0);
+      status = apb_read_data;
+      if (apb_error || status != 32'h2)
+        fail($sformatf("BIST_STATUS reads %h %s while %s of every bank are held, expected running", status,
+                       response_name(apb_error), held));
+    end
+
+    // Release the port and let the run finish
+    wake_stop = 0;
+    rsp_stop = 0;
+    wait_quiet();
+    bist_wait_done();
+    bist_check_result('0);
+  endtask
+
+  // Write SETUP to a barrier whose walk is held by wake_ready, which must be refused
+  task automatic setup_in_held_walk(int bank);
+    int barrier;
+    barrier = 48 + bank;
+    setup_barrier(barrier, 30, EXPECT_ACCEPT);
+    wake_stop = 1;
+    repeat (30) arrive(barrier);
+    wait_answered();
+    wait_cycles(20);
+    setup_barrier(barrier, 5, EXPECT_REFUSE);
+
+    // Check that the barrier keeps its target once the walk ends
+    wake_stop = 0;
+    wait_quiet();
+    repeat (30) arrive(barrier);
+    wait_quiet();
+    setup_barrier(barrier, 0, EXPECT_ACCEPT);
+  endtask
+
   task automatic run_setups();
     progress("back-to-back setups into one bank during the clear pass");
     #(clock_offset());
@@ -2970,6 +3076,16 @@ module saone_amo_tb;
 
     progress("setup during a drain held by one response at the port");
     setup_during_drain(0, 39, 2);
+
+    progress("setup refused while a held walk is in progress, each bank");
+    for (int bank = 0; bank < 4; bank++)
+      setup_in_held_walk(bank);
+
+    progress("run waits for responses held in every bank");
+    bist_behind_held_traffic(0);
+
+    progress("run waits for wakes held in every bank");
+    bist_behind_held_traffic(1);
   endtask
 
   initial begin : test_setups

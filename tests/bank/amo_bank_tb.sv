@@ -629,6 +629,37 @@ module amo_bank_tb;
       fail("fetch-adds to one word did not sustain one per cycle");
   endtask
 
+  // Store entries 0 to 119 with gaps held by one barrier, free the gaps and refill from them
+  // Entries are taken from the bottom in order after a reset. A search that takes two entries at once
+  // drops one or hands out one in use, which shows as NO_ENTRY or a wrong wake.
+  task automatic test_map_gaps(int gaps[$]);
+    string listed;
+    listed = "";
+    foreach (gaps[i])
+      listed = {listed, $sformatf(" %0d", gaps[i])};
+    $display("test: refill from free entries%s below a full map", listed);
+    reset_bank(10);
+    send(BANK_OP_SETUP, 9'd30, 64'(121 - gaps.size()));
+    send(BANK_OP_SETUP, 9'd31, 64'(gaps.size() + 1));
+    for (int entry = 0; entry < 120; entry++)
+      send(BANK_OP_ARRIVE, (entry inside {gaps}) ? 9'd31 : 9'd30);
+    drain();
+
+    // Free the gaps and fill the rest of the bank
+    send(BANK_OP_ARRIVE, 9'd31);
+    drain();
+    send(BANK_OP_SETUP, 9'd31, 64'd0);
+    send(BANK_OP_SETUP, 9'd32, 64'(gaps.size() + 9));
+    repeat (gaps.size() + 8)
+      send(BANK_OP_ARRIVE, 9'd32);
+    drain();
+
+    // Complete both lists
+    send(BANK_OP_ARRIVE, 9'd30);
+    send(BANK_OP_ARRIVE, 9'd32);
+    drain();
+  endtask
+
   // Pulse bist_start between falling edges
   task automatic start_bist();
     @(negedge clk);
@@ -857,6 +888,8 @@ module amo_bank_tb;
         test_completion_during_walk();
         test_no_entry();
         test_throughput();
+        test_map_gaps('{80, 83, 112});
+        test_map_gaps('{81, 112});
       end
       "random": begin
         test_random(40);

@@ -48,7 +48,7 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 Known weaknesses:
 
 - One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 10 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
-- Two more mutant draws (`--seed 4` and `5`, run signoff_10) left 14 survivors, and the top's seed 4 draw fails the 85% bar with 25 of 30 caught. Some are reset terms and idle pins of the kind below, and others, in the BIST sequencer's quiet check, the setup refusal during a walk, the free-map search and one bank's BIST compare, need better tests that have not been written.
+- Two more mutant draws (`--seed 4` and `5`, run signoff_10) left 14 survivors. Three are now caught, and the top's seed 4 draw still fails the 85% bar with 25 of 30 caught. Its survivors are the cases below, the merge's round-robin order, which the specification leaves free, the BIST sequencer's quiet check, and a memory write clock, each reasoned to change nothing at the ports. Others, such as one bank's BIST read-1 compare, still need better tests.
 - Three other mutant draws at each level (run signoff_10) left six mutants that the benches cannot catch: the core reset synchronizer's output flop without its asynchronous reset, which the specification's tolerance of four `clk` edges allows, and five that were reasoned to change nothing at the ports (a queue count bit, a memory's read enable, a configuration agent flag, and two reset terms that the clear pass overrides). The reasoning was not checked by a formal tool.
 - The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.5 ps at FF (a shift link between two spine flops) and IR drop 2.40% of 2.5% on VDD. The top's full reroute in its ECO stage has moved setup by up to 12 ps, which the stage's 20 ps repair margin covers. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows on the layout of run saone_amo_06 or 07, and on seven on that of run saone_amo_09, and the command does not list which windows it drew. If the draws are independent, about a fifth of the top's windows fell in none of the seven, so part of the top has not been checked for DRC.
