@@ -63,3 +63,5 @@ signoff_10_mutant_draws,bank,signoff,3.8,,6.4,,0,,149037e,2026-12-25,full signof
 signoff_10_mutant_draws,top,signoff,21.2,0,6.5,0,672,4484,149037e,2026-12-25,full signoff with the new benches on the layout of saone_amo_09; mutants 30 of 30 and 20 of 20; coverage 98.8 and 98.7; SIGNOFF OPEN with only the drc tool rows
 signoff_10_mutant_draws,bank,mutants,,,,,,,333066b,2026-12-25,mutants --seed 4 and 5: 29 and 28 of 30; 20 and 19 of 20; survivors in the free-map search and reset terms
 signoff_10_mutant_draws,top,mutants,,,,,,,333066b,2026-12-25,mutants --seed 4 and 5: 25 of 30 (fails the 85% bar) and 27 of 30; 18 and 20 of 20; survivors in the BIST quiet check and setup refusal during a walk among others
+signoff_10_mutant_draws,bank,mutants,,,,,,,001ab25,2026-12-25,after the free-map tests: default 30 of 30 and 20 of 20; seeds 1 to 5 at least 28 of 30 and 19 of 20
+signoff_10_mutant_draws,top,mutants,,,,,,,001ab25,2026-12-25,after the setup refusal test: default 30 of 30 and 20 of 20; seed 4 still 25 of 30 (fails the 85% bar); seeds 3 and 5 29 and 27 of 30

@@ -152,4 +152,4 @@ The full ``signoff`` run then ran at both levels at commit 149037e, on the layou
 What went unchecked
 -------------------
 
-Only five further draws were run, the top's seed 4 draw still fails its bar, and the reasoning for the survivors is not a proof. The new checks ran on RTL at both levels, in the sign-off's gate-level simulation of the routed netlists of runs amo_bank_06 and saone_amo_09 (24 of 24 items at each level), in the netlist BIST of the assembled routed netlists (6 runs pass) and in the bank bench on the bank's final netlist (20 runs pass, the self-test fails as it must).
+Only five further draws were run, the top's seed 4 draw still fails its bar, and the reasoning for the survivors is not a proof. The new checks ran on RTL at both levels, in the sign-off's gate-level simulation of the routed netlists of runs amo_bank_06 and saone_amo_09 (24 of 24 items at each level), in the netlist BIST of the assembled routed netlists (6 runs pass, with the benches of commit 7360891) and in the bank bench on the bank's final netlist (20 runs pass, the self-test fails as it must). The gate-level simulation and the bank bench on the final netlist passed again with the benches of commit 001ab25.
