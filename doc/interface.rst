@@ -174,7 +174,7 @@ A request with an error status has no other effect. A request with both a bad op
 Banks and ordering
 ------------------
 
-Each request goes to bank ``address[1:0]``, errors included. Inside a bank, requests are performed and answered in the order in which they were accepted. Requests to different banks may be answered in any order, so you must match responses to requests by ``handle`` and bank, not by position. Requests to one word, or arrivals at one barrier, are performed one at a time in acceptance order, with every operation seeing the result of all earlier ones, including the one accepted in the cycle before.
+Each request goes to bank ``address[1:0]``, errors included. Inside a bank, requests are performed and answered in the order in which they were accepted. Requests to different banks may be answered in any order, so you must match responses to requests by ``handle`` and bank, not by position. Responses of different banks that wait to leave the engine are sent round robin. After a response of bank ``b``, the next one comes from the first of banks ``b + 1``, ``b + 2``, ``b + 3`` and ``b`` (modulo 4) that has a response waiting, so a bank never waits behind more than three responses of other banks. Requests to one word, or arrivals at one barrier, are performed one at a time in acceptance order, with every operation seeing the result of all earlier ones, including the one accepted in the cycle before.
 
 Wake word
 ---------
@@ -201,7 +201,7 @@ An arrival at a barrier whose target is zero returns NO_TARGET. Otherwise the ar
 - When the new count is below the target, the arrival is stored as a waiter. If its bank has no free waiter entry at that moment it returns NO_ENTRY instead, and the count does not change. With setups refused beyond 128 reserved entries, this can only happen while a walk still holds entries of an earlier completion. A walk returns each waiter entry when it reads it, at most 16 entries ahead of the wakes taken at the port, so a walk held up by ``wake_ready`` keeps the rest of its entries.
 - When the new count equals the target, the barrier completes. The response carries the target. The count returns to zero, the generation increments (modulo 256), and the barrier is armed again with the same target and reservation. One wake is then sent for every waiter of the completed generation: the completing arrival first, then the stored waiters, newest first. Each wake carries the generation before the increment.
 
-A bank sends at most one wake per cycle. Wakes of one barrier come out in the order above. Wakes of different barriers, or of different banks, may interleave in any order. A bank walks one completed barrier at a time. An arrival that completes a barrier while the bank is still walking an earlier completion waits, and so does every later request of that bank, until the walk ends. Arrivals that do not complete a barrier proceed during a walk, including arrivals at the barrier being walked, which count towards its next generation.
+A bank sends at most one wake per cycle. Wakes of one barrier come out in the order above. Wakes of different barriers may interleave in any order. Wakes of different banks are sent round robin in the same way as responses. A bank walks one completed barrier at a time. An arrival that completes a barrier while the bank is still walking an earlier completion waits, and so does every later request of that bank, until the walk ends. Arrivals that do not complete a barrier proceed during a walk, including arrivals at the barrier being walked, which count towards its next generation.
 
 Register map
 ------------
@@ -250,7 +250,7 @@ A BIST_CONTROL write with bit 0 set starts a BIST run. The write ends once the c
 
 A BIST run takes these steps. ``req_ready`` falls, and the engine waits until every accepted request has been answered, every wake has been sent and every bank is idle. This waits for as long as ``rsp_ready`` or ``wake_ready`` holds responses or wakes back. All four banks then test their six memories with a March C- test, write zeros to them, and report. When the run is done, BIST_STATUS shows done and BIST_FAIL shows one flag per failing memory. Traffic resumes, and the memories hold zeros, so every word is zero and every barrier is disarmed with no stored waiter. SETUP writes that arrive during a run are held until the run has ended and are then performed.
 
-BIST_STATUS shows running from the accepted start until done, and done from the end of the run until the next start or a reset of either domain. BIST_FAIL reads zero unless done is set. A BIST run takes at most 10,000 core cycles from the end of the start write, with no traffic waiting. With no traffic waiting, ``req_ready`` is low for exactly 1,414 core cycles of a run. The banks take 1,408 of them, because March C- makes ten operations on each of the 128 rows and the clear pass one, each in its own cycle.
+BIST_STATUS shows running from the accepted start until done, and done from the end of the run until the next start or a reset of either domain. BIST_FAIL reads zero unless done is set. A BIST run takes at most 10,000 core cycles from the end of the start write, with no traffic waiting. With no traffic waiting, ``req_ready`` is low for exactly 1,414 core cycles of a run. The banks take 1,408 of them, because March C- makes ten operations on each of the 128 rows and the clear pass one, each in its own cycle. When a response or wake is still taken at its port in the cycle in which ``req_ready`` falls or later, the banks start only after the last of them has been taken, and ``req_ready`` rises exactly 1,415 cycles after the cycle in which that last one is taken.
 
 Ordering of setups against requests
 -----------------------------------
@@ -303,6 +303,7 @@ The simulation models of the two memory macros inject a fault when you give plus
 - ``+fault_bit=N`` and ``+fault_row=R`` move the fault to bit ``N`` of row ``R``.
 - ``+fault_aggressor=A`` makes it a coupling fault instead of a stuck bit. A write that raises that bit of row ``A`` from 0 to 1 also sets it in the faulty row.
 - ``+fault_every_bank`` in place of ``+fault_bank`` puts the fault in every bank, in memory ``(M + B) mod 6`` of bank ``B``.
+- ``+second_bank=B2``, ``+second_memory=M2`` and ``+second_bit=N2`` add a stuck-at-0 fault at bit ``N2`` of row 1 of one more memory, which must not be faulty already. It reads as 0 whatever is written.
 
 In every case a BIST run must flag exactly the faulty memories, bit ``6 * B + M`` of BIST_FAIL for memory ``M`` of bank ``B``.
 
