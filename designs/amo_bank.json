@@ -62,7 +62,7 @@
       "+test=reset_bist +seed=7",
       "+test=bist +seed=8",
       "+test=bist_fault +seed=9 +fault_bank=3 +fault_memory=1 +fault_value=0 +fault_bit=9",
-      "+test=bist_fault +seed=10 +fault_every_bank +fault_memory=4 +fault_row=19 +fault_aggressor=20",
+      "+test=bist_fault +seed=10 +fault_every_bank +fault_memory=4 +fault_row=19 +fault_aggressor=20 +second_bank=2 +second_memory=5 +second_bit=12",
       "+test=setups +seed=11",
       "+test=random +seed=12"
     ]

@@ -420,7 +420,7 @@ Memory BIST
 
 March C- runs six elements over 128 rows, with 10 operations per row: write 0 up, read 0 and write 1 up, read 1 and write 0 up, the same two down, and read 0 up. Each read and write takes one cycle, so a run is 10 x 128 = 1,280 cycles, plus 128 for the clear pass, 1,408 in all. The start and done handshakes across the spine add about a dozen cycles, so a run takes about 1,420 core cycles against the 10,000 that the specification allows. The top-level testbench measured 1,420.
 
-The memory models of the testbench take a stuck-at fault by plusarg, as the interface specification describes, and the ``bist_fault`` runs check that exactly the faulty memories are flagged over APB, with a fault in one chosen memory or in one memory of every bank. The testbenches also check the length of every run that starts with no traffic waiting: 1,408 cycles with ``bist_done`` low at the bank's port and 1,414 with ``req_ready`` low at the top.
+The memory models of the testbench take a stuck-at fault by plusarg, as the interface specification describes, and the ``bist_fault`` runs check that exactly the faulty memories are flagged over APB, with a fault in one chosen memory or in one memory of every bank. The run with a fault in every bank adds a second stuck-at-0 bit in bits 15:8 of the barrier table of bank 2, which only the read-1 compare of that byte can flag. The testbenches also check the length of every run that starts with no traffic waiting: 1,408 cycles with ``bist_done`` low at the bank's port and 1,414 with ``req_ready`` low at the top. When a response or wake is still taken in the cycle in which ``req_ready`` falls or later, the top-level testbench checks that ``req_ready`` rises 1,415 cycles after the last of them.
 
 Scan
 ~~~~

@@ -15,6 +15,7 @@ module saone_amo_tb;
   localparam int PASSTHROUGH_CYCLES = 2;
   localparam int BIST_LIMIT = 10000;
   localparam int BIST_READY_LOW = 1414;
+  localparam int BIST_READY_AFTER_TAKEN = 1415;
   localparam int HELD_AFTER_WALK = 4;
   localparam int HELD_AFTER_OWN_WAKE = 5;
 
@@ -130,6 +131,8 @@ module saone_amo_tb;
   longint       ready_fall_cycle;
   bit           ready_was_high;
   longint       ready_rise_cycle;
+  longint       taken_cycle;
+  longint       rise_taken_cycle;
   longint       ready_delay;
   longint       launch_cycle;
 
@@ -143,6 +146,9 @@ module saone_amo_tb;
   bit           wake_held;
   logic [WAKE_WIDTH-1:0] wake_last;
   longint       stall_edges;
+  bit           order_on;
+  int           rsp_order [$];
+  int           wake_order [$];
   int           traced_barrier;
   int           traced_generations [$];
 
@@ -279,6 +285,8 @@ module saone_amo_tb;
     ready_fall_cycle = -1;
     ready_was_high = 0;
     ready_rise_cycle = -1;
+    taken_cycle = -1;
+    rise_taken_cycle = -1;
     ready_delay = -1;
     launch_cycle = -1;
     rsp_ready_percent = 100;
@@ -290,6 +298,7 @@ module saone_amo_tb;
     wake_held = 0;
     wake_last = '0;
     stall_edges = 0;
+    order_on = 0;
     traced_barrier = -1;
     foreach (held_timed[i, j])
       held_timed[i][j] = 0;
@@ -659,11 +668,19 @@ module saone_amo_tb;
     ready_seen = req_ready;
   end
 
-  // Note the last edge at which req_ready rose
+  // Note the last edge at which req_ready rose, and the last response or wake taken before it
   always @(posedge clk) begin : ready_rise_monitor
-    if (!ready_was_high && req_ready)
+    if (!ready_was_high && req_ready) begin
       ready_rise_cycle = cycle;
+      rise_taken_cycle = taken_cycle;
+    end
     ready_was_high = req_ready;
+  end
+
+  // Note the last edge at which a response or a wake was taken
+  always @(posedge clk) begin : taken_monitor
+    if (rst_n && ((rsp_valid && rsp_ready) || (wake_valid && wake_ready)))
+      taken_cycle = cycle;
   end
 
   // Responses and wakes
@@ -710,6 +727,8 @@ module saone_amo_tb;
         end
         if (held_completions.exists(request.handle))
           time_held(request.handle);
+        if (order_on)
+          rsp_order.push_back(bank_of(request.address));
       end
     end
     rsp_held = rst_n && rsp_valid && !rsp_ready;
@@ -726,6 +745,8 @@ module saone_amo_tb;
         traced_generations.push_back(int'(wake_data[47:40]));
       if (wake_valid && wake_ready && walk_end_cycles.exists(wake_data[31:0]))
         walk_end_cycles[wake_data[31:0]] = cycle;
+      if (wake_valid && wake_ready && order_on)
+        wake_order.push_back(int'(wake_data[33:32]));
       if (wake_valid && wake_ready)
         model.wake_taken(wake_data, cycle);
     end
@@ -992,14 +1013,26 @@ module saone_amo_tb;
     apb_run(command);
   endtask
 
-  // Check how long req_ready stayed low for a run with no traffic waiting
-  task automatic bist_check_ready_low();
+  // Check when req_ready rose after a run, counted from its fall or from the last word taken in the drain
+  task automatic bist_check_ready_rise();
+    longint low;
+    longint after;
     while (!req_ready || ready_rise_cycle < ready_fall_cycle)
       @(posedge clk);
-    $display("%s: req_ready low for %0d cycles of the run", test, ready_rise_cycle - ready_fall_cycle);
-    if (ready_rise_cycle - ready_fall_cycle != BIST_READY_LOW)
-      fail($sformatf("req_ready low for %0d cycles of a run with no traffic waiting, expected %0d",
-                     ready_rise_cycle - ready_fall_cycle, BIST_READY_LOW));
+    low = ready_rise_cycle - ready_fall_cycle;
+    after = ready_rise_cycle - rise_taken_cycle;
+    if (rise_taken_cycle >= ready_fall_cycle) begin
+      $display("%s: req_ready low for %0d cycles of the run, rose %0d cycles after the last word taken %0d cycles after it fell",
+               test, low, after, rise_taken_cycle - ready_fall_cycle);
+      if (after != BIST_READY_AFTER_TAKEN)
+        fail($sformatf("req_ready rose %0d cycles after the last response or wake taken in the drain, expected %0d",
+                       after, BIST_READY_AFTER_TAKEN));
+    end else begin
+      $display("%s: req_ready low for %0d cycles of the run", test, low);
+      if (low != BIST_READY_LOW)
+        fail($sformatf("req_ready low for %0d cycles of a run with no word taken after its fall, expected %0d",
+                       low, BIST_READY_LOW));
+    end
   endtask
 
   // Check the result of a finished run
@@ -2012,8 +2045,129 @@ module saone_amo_tb;
 
   // Backpressure
 
+  // List each bank as often as its count, in random order
+  function automatic void shuffled_banks(int counts [BANKS], ref int banks [$]);
+    int pick;
+    int swap;
+    banks.delete();
+    for (int bank = 0; bank < BANKS; bank++)
+      repeat (counts[bank]) banks.push_back(bank);
+    for (int i = banks.size() - 1; i > 0; i--) begin
+      pick = $urandom_range(i);
+      swap = banks[i];
+      banks[i] = banks[pick];
+      banks[pick] = swap;
+    end
+  endfunction
+
+  // Give every bank six words in the first round, then 1 to 6, or 0 to 6 in even rounds
+  // Six words of a bank fit in its buffer in the spine, so every word is waiting inside the engine when the port
+  // is released.
+  function automatic void pick_counts(int round, ref int counts [BANKS]);
+    for (int bank = 0; bank < BANKS; bank++)
+      counts[bank] = (round == 0) ? 6 : $urandom_range((round % 2 == 0) ? 0 : 1, 6);
+  endfunction
+
+  // Check that each word came from the first bank after the one before that still had words to send
+  // The merge and the egress port had already taken three words when the port was released, chosen while
+  // the other banks' words were still on their way, so the order is checked from the fourth word on.
+  function automatic void check_round_robin(string kind, int banks [$]);
+    int    left [BANKS];
+    int    expected;
+    string order;
+    order = "";
+    foreach (left[bank])
+      left[bank] = 0;
+    foreach (banks[i]) begin
+      left[banks[i]]++;
+      order = {order, $sformatf("%0d", banks[i])};
+    end
+    progress($sformatf("%ss taken from banks %s", kind, order));
+    foreach (banks[i]) begin
+      if (i >= 3) begin
+        expected = -1;
+        for (int step = 1; step <= BANKS && expected < 0; step++)
+          if (left[(banks[i - 1] + step) % BANKS] > 0)
+            expected = (banks[i - 1] + step) % BANKS;
+        if (banks[i] != expected)
+          fail($sformatf("%s %0d of %0d came from bank %0d after one from bank %0d, expected bank %0d (order %s)",
+                         kind, i + 1, banks.size(), banks[i], banks[i - 1], expected, order));
+      end
+      left[banks[i]]--;
+    end
+  endfunction
+
+  // Hold rsp_ready low while every bank answers a few requests, then release it and check the bank order
+  task automatic response_round_robin(int round);
+    int counts [BANKS];
+    int banks [$];
+    pick_counts(round, counts);
+    shuffled_banks(counts, banks);
+    rsp_stop = 1;
+    foreach (banks[i])
+      void'(send(OP_FETCH_ADD, bank_word(banks[i], $urandom_range(511)), random_operand(), '0));
+    while (request_queue.size() > 0 || offering)
+      @(posedge clk);
+    wait_cycles(60);
+    rsp_order.delete();
+    order_on = 1;
+    rsp_stop = 0;
+    wait_quiet();
+    order_on = 0;
+    check_round_robin("response", rsp_order);
+  endtask
+
+  // Hold wake_ready low while a barrier completes in every bank, then release it and check the bank order
+  task automatic wake_round_robin(int round);
+    int counts [BANKS];
+    int banks [$];
+    pick_counts(round, counts);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (counts[bank] > 0)
+        setup_barrier(240 + bank, counts[bank], EXPECT_ACCEPT);
+    shuffled_banks(counts, banks);
+    wake_stop = 1;
+    foreach (banks[i])
+      arrive(240 + banks[i]);
+    wait_answered();
+    wait_cycles(60);
+    wake_order.delete();
+    order_on = 1;
+    wake_stop = 0;
+    wait_quiet();
+    order_on = 0;
+    check_round_robin("wake", wake_order);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (counts[bank] > 0)
+        setup_barrier(240 + bank, 0, EXPECT_ACCEPT);
+  endtask
+
+  // Complete a target-1 barrier while the bank is out of wake credits, with atomics passing its waiting wake
+  task automatic first_wake_behind_credit(int bank);
+    int barrier;
+    barrier = 244 + bank;
+    setup_barrier(barrier, 1, EXPECT_ACCEPT);
+    wake_stop = 1;
+    repeat (16) begin
+      arrive(barrier);
+      repeat (3) void'(send(OP_FETCH_ADD, bank_word(bank, $urandom_range(511)), random_operand(), '0));
+    end
+    wait_cycles(300);
+    wake_stop = 0;
+    wait_quiet();
+    setup_barrier(barrier, 0, EXPECT_ACCEPT);
+  endtask
+
   task automatic run_backpressure();
     longint taken;
+    progress("responses held in every bank leave round robin");
+    for (int round = 0; round < 6; round++)
+      response_round_robin(round);
+
+    progress("wakes held in every bank leave round robin");
+    for (int round = 0; round < 6; round++)
+      wake_round_robin(round);
+
     progress("waiters build up under random backpressure");
     setup_barrier(0, 50, EXPECT_ACCEPT);
     setup_barrier(4, 60, EXPECT_ACCEPT);
@@ -2108,6 +2262,10 @@ module saone_amo_tb;
     rsp_stop = 0;
     wake_stop = 0;
     wait_quiet();
+
+    progress("first wake of a completion waits for a wake credit in every bank");
+    for (int bank = 0; bank < BANKS; bank++)
+      first_wake_behind_credit(bank);
   endtask
 
   initial begin : test_backpressure
@@ -2453,6 +2611,7 @@ module saone_amo_tb;
       bist_write_cycle = apb_end_cycle;
       model.bist_started();
       bist_wait_done();
+      bist_check_ready_rise();
       bist_check_result('0);
     end else begin
       repeat (8) begin
@@ -2463,6 +2622,7 @@ module saone_amo_tb;
       end
       bist_start();
       bist_wait_done();
+      bist_check_ready_rise();
       bist_check_result('0);
     end
     stop_background();
@@ -2517,6 +2677,34 @@ module saone_amo_tb;
     setup_barrier(12, 0, EXPECT_ACCEPT);
   endtask
 
+  // Abandon a SETUP that a BIST run holds with presetn, then write a setup of another barrier at once
+  // The abandoned setup of an unarmed barrier to target 1 may or may not be performed after the run, and the
+  // model settles it at the first arrival. A second arrival tells a completion from a stored waiter.
+  task automatic abandoned_setup_in_bist(int abandoned, int next, int delay);
+    int edges;
+    bist_start();
+    edges = apb_setup_edges;
+    fork
+      setup_barrier(abandoned, 1, EXPECT_MODEL, 1);
+      begin
+        wait (apb_setup_edges != edges);
+        repeat (delay) @(posedge pclk);
+        #(pclk_offset());
+        pulse_reset(0, 1);
+        if (req_ready)
+          fail("the run ended before presetn abandoned the SETUP it held");
+        setup_barrier(next, 5, EXPECT_ACCEPT, 1);
+      end
+    join
+    expect_read(REG_BIST_STATUS, '0, 0, 1);
+    repeat (2) arrive(abandoned);
+    repeat (5) arrive(next);
+    wait_quiet();
+    progress($sformatf("abandoned setup of barrier %0d %s", abandoned, (model.target[abandoned] == 1) ? "performed" : "dropped"));
+    setup_barrier(abandoned, 0, EXPECT_ACCEPT);
+    setup_barrier(next, 0, EXPECT_ACCEPT);
+  endtask
+
   task automatic run_reset_bist();
     longint  start;
     longint  run_length;
@@ -2554,6 +2742,11 @@ module saone_amo_tb;
     progress("SETUP held by a stalled bank, then presetn");
     stalled_setup_and_reset(0);
     stalled_setup_and_reset(1);
+
+    progress("SETUP held by a BIST run, then presetn and a setup of another target");
+    abandoned_setup_in_bist(33, 46, 2);
+    abandoned_setup_in_bist(34, 35, 5);
+    abandoned_setup_in_bist(36, 39, 9);
   endtask
 
   initial begin : test_reset_bist
@@ -2599,6 +2792,7 @@ module saone_amo_tb;
     follow(request);
     bist_start_with(request, 1, int'(ready_delay) - lead);
     bist_wait_done();
+    bist_check_ready_rise();
     bist_check_result('0);
     wait_quiet();
     distance = watched_accepted ? ready_fall_cycle - watched_cycle : -1;
@@ -2624,6 +2818,7 @@ module saone_amo_tb;
     bist_wait_done();
     if (model.expected[barrier].size() != 0 || model.seen[barrier].size() != 0)
       fail($sformatf("BIST finished before every wake of barrier %0d was sent", barrier));
+    bist_check_ready_rise();
     bist_check_result('0);
     distance = watched_accepted ? ready_fall_cycle - watched_cycle : -1;
     $display("%s: bank %0d lead %0d, completion taken %0d cycles before req_ready fell, last wake %0d cycles after",
@@ -2689,6 +2884,7 @@ module saone_amo_tb;
     bist_wait_done();
     if (model.expected[0].size() != 0 || model.expected[4].size() != 0)
       fail("BIST finished before every wake of barriers 0 and 4 was sent");
+    bist_check_ready_rise();
     bist_check_result('0);
     arrive(0);
     arrive(8);
@@ -2715,7 +2911,7 @@ module saone_amo_tb;
     bist_start_with(new_request(OP_FETCH_ADD, '0, '0, '0), 0, 0);
     ready_delay = ready_fall_cycle - launch_cycle;
     bist_wait_done();
-    bist_check_ready_low();
+    bist_check_ready_rise();
     $display("FIGURE bist_cycles %0d", bist_took);
     $display("%s: req_ready fell %0d cycles after the start write was driven", test, ready_delay);
     bist_check_result('0);
@@ -2754,6 +2950,7 @@ module saone_amo_tb;
     expect_write(REG_BIST_CONTROL, 32'h1, 1, 1);
     expect_write(REG_BIST_CONTROL, 32'hffff_fffe, 0, 1);
     bist_wait_done();
+    bist_check_ready_rise();
     expect_write(REG_BIST_CONTROL, 32'h0, 0, 1);
     bist_check_result('0);
 
@@ -2790,6 +2987,10 @@ module saone_amo_tb;
       for (int lead = 2; lead < 6; lead++)
         bist_after_request(bank, lead);
 
+    // Let the response land on both sides of the fall of req_ready
+    for (int lead = 6; lead < 13; lead++)
+      bist_after_request(lead % 4, lead);
+
     progress("setups during a run are held and performed after it");
     bist_start();
     setup_barrier(11, 4, EXPECT_ACCEPT, 1);
@@ -2816,21 +3017,19 @@ module saone_amo_tb;
   endfunction
 
   // Pick a word outside every faulty memory
-  function automatic logic [31:0] healthy_word(int fault_bank, int fault_memory, bit every_bank);
-    int bank;
-    int memory;
-    if (!every_bank)
-      return bank_word((fault_bank + 1 + $urandom_range(2)) % 4, $urandom_range(511));
-    bank = $urandom_range(3);
-    memory = faulty_memory(bank, fault_bank, fault_memory, every_bank);
-    if (memory < 0 || memory > 3)
-      return bank_word(bank, $urandom_range(511));
-    return bank_word(bank, 128 * ((memory + 1 + $urandom_range(2)) % 4) + $urandom_range(127));
+  function automatic logic [31:0] healthy_word(logic [23:0] failures);
+    logic [31:0] address;
+    do
+      address = 32'($urandom_range(WORDS - 1));
+    while (failures[BANK_MEMORIES * bank_of(address) + int'(address[10:2]) / 128]);
+    return address;
   endfunction
 
   task automatic run_bist_fault();
     int          fault_bank;
     int          fault_memory;
+    int          second_bank;
+    int          second_memory;
     bit          every_bank;
     logic [23:0] failures;
     failures = '0;
@@ -2846,21 +3045,25 @@ module saone_amo_tb;
         failures[6 * fault_bank + fault_memory] = 1'b1;
       progress($sformatf("BIST with a fault in bank %0d memory %0d", fault_bank, fault_memory));
     end
+    if ($value$plusargs("second_bank=%d", second_bank) && $value$plusargs("second_memory=%d", second_memory)) begin
+      failures[BANK_MEMORIES * second_bank + second_memory] = 1'b1;
+      progress($sformatf("second fault in bank %0d memory %0d", second_bank, second_memory));
+    end
 
     // Keep traffic away from the faulty memories
-    repeat (400) send_random_atomic(healthy_word(fault_bank, fault_memory, every_bank));
+    repeat (400) send_random_atomic(healthy_word(failures));
     wait_quiet();
     bist_start();
     bist_wait_done();
-    bist_check_ready_low();
+    bist_check_ready_rise();
     bist_check_result(failures);
 
     progress("traffic after the run, and a second run");
-    repeat (400) send_random_atomic(healthy_word(fault_bank, fault_memory, every_bank));
+    repeat (400) send_random_atomic(healthy_word(failures));
     wait_quiet();
     bist_start();
     bist_wait_done();
-    bist_check_ready_low();
+    bist_check_ready_rise();
     bist_check_result(failures);
 
     progress("either reset clears the result");
@@ -2935,6 +3138,7 @@ module saone_amo_tb;
         rsp_stop = 0;
       end
     join
+    bist_check_ready_rise();
     bist_check_result('0);
     repeat (new_target) arrive(barrier);
     wait_quiet();
@@ -2979,6 +3183,7 @@ module saone_amo_tb;
     rsp_stop = 0;
     wait_quiet();
     bist_wait_done();
+    bist_check_ready_rise();
     bist_check_result('0);
   endtask
 

@@ -22,6 +22,7 @@ module amo_regfile_model #(
   logic [63:0] fault_mask;
   int          fault_row;
   int          aggressor_row;
+  logic [63:0] second_mask;
 
   // Find the last place of a word in this instance's path
   function automatic int last_index(string path, string word);
@@ -51,6 +52,9 @@ module amo_regfile_model #(
     int    fault_value;
     int    fault_bit;
     int    aggressor;
+    int    second_bank;
+    int    second_memory;
+    int    second_bit;
     int    bank;
     int    memory;
     int    word_place;
@@ -101,6 +105,18 @@ module amo_regfile_model #(
       $display("memory model: coupling fault from row %0d to row %0d bit %0d of %s", aggressor_row, fault_row, fault_bit, path);
     else if (faulty)
       $display("memory model: stuck-at-%0d fault on row %0d bit %0d of %s", stuck_value, fault_row, fault_bit, path);
+
+    // Add a stuck-at-0 bit on row 1 of one more memory
+    second_mask = '0;
+    if ($value$plusargs("second_bank=%d", second_bank) && $value$plusargs("second_memory=%d", second_memory)
+        && bank == second_bank && memory == second_memory) begin
+      if (!$value$plusargs("second_bit=%d", second_bit) || second_bit < 0 || second_bit > 63)
+        second_bit = 0;
+      if (faulty)
+        $fatal(1, "memory model: the second fault falls in %s, which is faulty already", path);
+      second_mask = 64'd1 << second_bit;
+      $display("memory model: second stuck-at-0 fault on row 1 bit %0d of %s", second_bit, path);
+    end
   end
 
   // Write with bit mask
@@ -123,6 +139,8 @@ module amo_regfile_model #(
         rdata_out <= 'x;
       else if (faulty && !coupled && int'(raddr_in) == fault_row)
         rdata_out <= stuck_value ? (rows[raddr_in] | fault_mask) : (rows[raddr_in] & ~fault_mask);
+      else if (int'(raddr_in) == 1)
+        rdata_out <= rows[raddr_in] & ~second_mask;
       else
         rdata_out <= rows[raddr_in];
     end
