@@ -811,6 +811,41 @@ module amo_bank_tb;
     test_cleared("a one-cycle reset in BIST");
   endtask
 
+  // Reset a BIST run in a March element that writes ones, then read back every word and barrier
+  // Element 1 leaves ones below its row and element 3 above it, so a clear pass after the reset that
+  // starts late or ends early leaves ones behind.
+  task automatic test_reset_in_march(int element, int edges);
+    int row;
+    int elapsed;
+    row = $urandom_range(96, 32);
+
+    // Count one cycle a row for element 0 and two for each later element
+    elapsed = CLEAR_ROWS + 2 * CLEAR_ROWS * (element - 1) + 2 * ((element == 1) ? row : CLEAR_ROWS - 1 - row);
+    $display("test: %0d-edge reset at row %0d of March element %0d", edges, row, element);
+    drain();
+    wait_cycles(5);
+    start_bist();
+    wait_cycles(elapsed);
+    reset_bank(edges);
+    if (bist_done || bist_fail != '0)
+      fail($sformatf("BIST done %b fail %b after a reset abandoned the run", bist_done, bist_fail));
+
+    // Read every word and every barrier row
+    for (int word = 0; word < 512; word++)
+      send(BANK_OP_FETCH_ADD, 9'(word), 64'd0);
+    for (int barrier = 0; barrier < 64; barrier++)
+      send(BANK_OP_ARRIVE, 9'(barrier));
+
+    // Arm and disarm every barrier, which a stale count refuses
+    for (int barrier = 0; barrier < 64; barrier++)
+      send(BANK_OP_SETUP, 9'(barrier), 64'd2);
+    for (int barrier = 0; barrier < 64; barrier++)
+      send(BANK_OP_SETUP, 9'(barrier), 64'd0);
+    drain();
+    $display("  512 words and 64 barriers read as cleared");
+    test_cleared($sformatf("a reset in March element %0d", element));
+  endtask
+
   // Expect the flag of the faulty memory
   function automatic logic [BANK_MEMORIES-1:0] fault_flags();
     int fault_bank;
@@ -901,6 +936,7 @@ module amo_bank_tb;
         test_cleared("BIST");
         test_bist('0);
         test_random(5);
+        test_reset_in_march(1, 10);
       end
       "bist_fault": begin
         if (fault_flags() == '0)
@@ -918,6 +954,8 @@ module amo_bank_tb;
         test_pulse_in_traffic(3);
         test_pulse_in_bist();
         test_random(5);
+        test_reset_in_march(1, 1);
+        test_reset_in_march(3, 20);
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
