@@ -8,9 +8,9 @@ The routed top level (run saone_amo_09, commit 0ef0de9, after the ECO stage): th
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, run signoff_10 on the layout of amo_bank_06). The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, run signoff_11 on the layout of amo_bank_06). The RTL is frozen at commit 286ddfb.
 
-The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_09 (last run as signoff_10, with the current benches) passes 28 checks, setup (+21.2 ps at SS), hold (+6.5 ps), port skew (38.9 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
+The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_09 (last run as signoff_11, with the current benches) passes 28 checks, setup (+21.2 ps at SS), hold (+6.5 ps), port skew (38.9 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
 
 The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (440 to 1,192, by the draw of windows). That is a fault of the command, seen in every run with its version 1.6d, one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
 
@@ -18,8 +18,8 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | signoff_10 | 149037e |
-| top sign-off | SIGNOFF PASS | OPEN: 28 passed; drc open on a fault of the command (`tool:` rows) | signoff_10 | 149037e |
+| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | signoff_11 | 74e0647 |
+| top sign-off | SIGNOFF PASS | OPEN: 28 passed; drc open on a fault of the command (`tool:` rows) | signoff_11 | 74e0647 |
 | top setup and hold, every mode | no negative slack | setup +21.2 ps at SS, hold +30.2 ps at SS and +6.5 ps at FF | saone_amo_09 | 0ef0de9 |
 | top slew, capacitance, fanout | Liberty limits | no pin over, worst slew 299.7 ps of 320 at SS | saone_amo_09 | 0ef0de9 |
 | flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +6.5 ps at FF | flat-timing | 0ef0de9 |
@@ -42,16 +42,15 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 | channels between banks | at most 12 um | 5.44 um on the routed top | check-floorplan-top-final | 0ef0de9 |
 | memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
 | SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) and 0% of the top's 27,255 cells | vt-share | 6c55bed, 0ef0de9 |
-| RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | signoff_10 | 149037e |
-| mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 20 of 20, bank 30 of 30 and 20 of 20; in three other draws at least 29 of 30 and 19 of 20 (top), 28 of 30 and 20 of 20 (bank) | signoff_10 | 7360891 |
+| RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | signoff_11 | 74e0647 |
+| mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 20 of 20, bank 30 of 30 and 20 of 20; in five other draws at least 26 of 30 and 19 of 20 (top), 28 of 30 and 19 of 20 (bank) | signoff_11 | 74e0647 |
 
 Known weaknesses:
 
 - One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 10 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
-- Two more mutant draws (`--seed 4` and `5`, run signoff_10) left 14 survivors. Three are now caught, and the top's seed 4 draw still fails the 85% bar with 25 of 30 caught. Its survivors are the cases below, the merge's round-robin order, which the specification leaves free, the BIST sequencer's quiet check, and a memory write clock, each reasoned to change nothing at the ports. Others, such as one bank's BIST read-1 compare, still need better tests.
-- Three other mutant draws at each level (run signoff_10) left six mutants that the benches cannot catch: the core reset synchronizer's output flop without its asynchronous reset, which the specification's tolerance of four `clk` edges allows, and five that were reasoned to change nothing at the ports (a queue count bit, a memory's read enable, a configuration agent flag, and two reset terms that the clear pass overrides). The reasoning was not checked by a formal tool.
+- Six mutant draws at each level (the default and `--seed 1` to `5`, run signoff_11) leave 13 survivors, and every draw meets both bars (top at least 26 of 30 and 19 of 20, bank at least 28 of 30 and 19 of 20). None of them was shown equivalent by a formal tool. One is the core reset synchronizer's output flop without its asynchronous reset, which the specification's tolerance of four `clk` edges allows. One, the ingress skid buffer's clock gate on an inverted clock, shows only when `req_data` changes later than its 400 ps input budget allows. The other eleven were reasoned cycle by cycle, probed across every bench run or run in lock step against the original, and change nothing at the ports or only `rsp_data` while `rsp_valid` is low: a queue count bit in two forms, two memory read enables, two terms of the BIST drain check that other terms cover, a memory write clock, and four bank reset terms that the clear pass overrides.
 - The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.5 ps at FF (a shift link between two spine flops) and IR drop 2.40% of 2.5% on VDD. The top's full reroute in its ECO stage has moved setup by up to 12 ps, which the stage's 20 ps repair margin covers. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
-- Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows on the layout of run saone_amo_06 or 07, and on seven on that of run saone_amo_09, and the command does not list which windows it drew. If the draws are independent, about a fifth of the top's windows fell in none of the seven, so part of the top has not been checked for DRC.
+- Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows on the layout of run saone_amo_06 or 07, and on nine on that of run saone_amo_09 (runs saone_amo_09 and signoff_11), and the command does not list which windows it drew. If the draws are independent, about an eighth of the top's windows fell in none of the nine, so part of the top has not been checked for DRC.
 - The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
 
 ## Using the repository
