@@ -67,4 +67,4 @@ signoff_10_mutant_draws,bank,mutants,,,,,,,001ab25,2026-12-25,after the free-map
 signoff_10_mutant_draws,top,mutants,,,,,,,001ab25,2026-12-25,after the setup refusal test: default 30 of 30 and 20 of 20; seed 4 still 25 of 30 (fails the 85% bar); seeds 3 and 5 29 and 27 of 30
 signoff_11_merge_and_drain_tests,top,mutants,,,,,,,20d55d8,2026-12-26,after the merge order and drain tests: default 30 of 30 and 20 of 20; seeds 1 to 5 at least 26 of 30 and 19 of 20 (seed 4 26 of 30 passes the 85% bar)
 signoff_11_merge_and_drain_tests,bank,mutants,,,,,,,74e0647,2026-12-26,after the reset in a March element: default 30 of 30 and 20 of 20; seeds 1 to 5 at least 28 of 30 and 19 of 20
-signoff_11_merge_and_drain_tests,top,drc,,,,,,,74e0647,2026-12-26,drc again with version 1.6d: default draw 668 M4.W.3 and 4 M4.S.2; seeds 10 and 11 490 and 644 markers; all inside memories
+signoff_11_merge_and_drain_tests,top,drc,,,,,,,74e0647,2026-12-26,drc again with version 1.6d: default draw 668 M4.W.3 and 4 M4.S.2; seeds 10 to 15 490 to 1046 markers; all inside memories
