@@ -98,6 +98,41 @@ Thirteen mutants survive in these twelve draws. None was shown equivalent by a f
 - The ingress skid buffer's clock gate on an inverted clock (top, seed 5). Its data register then loads on the falling edge, which differs only when ``req_data`` changes more than 0.5 ns after the rising edge. The input delay budget of 400 ps keeps it earlier. Driven at 0.7 ns the mutant fails, at 0.4 ns it passes.
 - Four reset terms in the bank (``bist_mode`` reset value, seeds 1 and 3; ``free_any``, seed 1; the hazard stage's result select, seed 4; the BIST row counter, seed 5 control). Each was run in lock step against the original on every bank run and on sweeps of 120 resets in forwarding traffic and 609 resets across a BIST run. The row counter and ``bist_mode`` changed no output in any cycle. The other two changed only ``rsp_data`` for one cycle while ``rsp_valid`` was low.
 
+Lock step at the top
+--------------------
+
+The top's eight survivors were then written by hand into copies of the RTL, each only in its named instance, and all 12 top runs were traced on every output port at both clock edges and at ``pclk``, against the same trace of the original. Because the bench reacts only to the outputs, identical traces mean identical runs. A passive counter in each copy showed that the mutated logic did switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - active in the runs
+     - outputs
+   * - queue held count bit 2 (``u_bank1``, and the non-rewind sum in ``u_bank3``)
+     - original bit 2 set in 4 runs (370 cycles in ``barriers``)
+     - identical in all 12 runs
+   * - word memory read enable stuck at 1 (``u_bank1``)
+     - extra reads in every run
+     - identical
+   * - barrier table read enable for every operation (``u_bank2``)
+     - extra reads in every run
+     - identical
+   * - barrier table write clock inverted (``u_bank0``)
+     - 65 to 17,227 writes per run on the falling edge
+     - identical
+   * - ``in_flight`` of the configuration agent never set
+     - in flight in 10 runs, never while the rest of the drain check held
+     - identical
+   * - response buffer term of the drain check
+     - a buffer held a word in every run, never while the rest of the drain check held
+     - identical
+   * - core reset synchronizer output without its asynchronous reset
+     - every ``rst_n``
+     - differs in 5 runs: ``req_ready``, ``rsp_valid`` or ``wake_valid`` clears one edge later after ``rst_n`` falls, within the specification's tolerance
+
+The traces also showed that the bench scripts started every variable at zero. They built with ``--x-initial unique`` but ran without ``+verilator+rand+reset+2``, so the comment in ``tests/bench/run_bench.sh`` claimed random start values that were not used. Both bench scripts now pass that plusarg, and all 12 top runs and 10 bank runs pass from random start values. The sign-off command's own bench check runs without it.
+
 Sign-off and scripts with the new benches
 -----------------------------------------
 
@@ -119,4 +154,4 @@ The top's drc was run again on the default draw of windows with version 1.6d and
 What went unchecked
 -------------------
 
-The reasoning for the thirteen survivors is not a proof. Only six draws per level were run.
+The reasoning for the thirteen survivors is not a proof, and the lock-step runs cover only the benches' own traffic. Only six draws per level were run.

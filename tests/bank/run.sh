@@ -39,7 +39,7 @@ while read -r plusargs; do
   log="$build/$name.log"
   echo "running $plusargs"
   start=$(date +%s.%N)
-  "$build/obj/amo_bank_tb" $plusargs +period_ns=1 > "$log" 2>&1 || true
+  "$build/obj/amo_bank_tb" +verilator+seed+1 +verilator+rand+reset+2 $plusargs +period_ns=1 > "$log" 2>&1 || true
   end=$(date +%s.%N)
   grep -E "^(test|  |ERROR)" "$log" | sed 's/^/  /' || true
   last=$(grep -v "^- " "$log" | tail -n 1)

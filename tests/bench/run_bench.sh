@@ -24,7 +24,7 @@ sources="rtl/amo_pkg.sv $(ls rtl/*.sv | grep -v amo_pkg.sv) $build/ICGx1_ASAP7_7
 echo "building the bench in $build/obj"
 start=$(date +%s)
 
-# Start variables at random values, as the sign-off build does
+# Let each variable take its own initial value, drawn at random in every run from the Verilator seed
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       --x-initial unique --x-assign unique -j "$threads" --top-module saone_amo_tb \
       --Mdir "$build/obj" -o bench $sources > "$build/logs/build.log" 2>&1; then
@@ -47,7 +47,7 @@ while read -r plusargs; do
   log="$build/logs/$name.log"
   run_start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns=1 > "$log" 2>&1
+  "$build/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 $plusargs +period_ns=1 > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   last=$(grep -v '^- \|^FIGURE \|^ *$' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then

@@ -48,7 +48,7 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 Known weaknesses:
 
 - One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 10 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
-- Six mutant draws at each level (the default and `--seed 1` to `5`, run signoff_11) leave 13 survivors, and every draw meets both bars (top at least 26 of 30 and 19 of 20, bank at least 28 of 30 and 19 of 20). None of them was shown equivalent by a formal tool. One is the core reset synchronizer's output flop without its asynchronous reset, which the specification's tolerance of four `clk` edges allows. One, the ingress skid buffer's clock gate on an inverted clock, shows only when `req_data` changes later than its 400 ps input budget allows. The other eleven were reasoned cycle by cycle, probed across every bench run or run in lock step against the original, and change nothing at the ports or only `rsp_data` while `rsp_valid` is low: a queue count bit in two forms, two memory read enables, two terms of the BIST drain check that other terms cover, a memory write clock, and four bank reset terms that the clear pass overrides.
+- Six mutant draws at each level (the default and `--seed 1` to `5`, run signoff_11) leave 13 survivors, and every draw meets both bars (top at least 26 of 30 and 19 of 20, bank at least 28 of 30 and 19 of 20). None of them was shown equivalent by a formal tool. One is the core reset synchronizer's output flop without its asynchronous reset, which the specification's tolerance of four `clk` edges allows. One, the ingress skid buffer's clock gate on an inverted clock, shows only when `req_data` changes later than its 400 ps input budget allows. The other eleven were reasoned cycle by cycle and run in lock step against the original on every run of their level's bench, and change nothing at the ports or only `rsp_data` while `rsp_valid` is low: a queue count bit in two forms, two memory read enables, two terms of the BIST drain check that other terms cover, a memory write clock, and four bank reset terms that the clear pass overrides.
 - The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.5 ps at FF (a shift link between two spine flops) and IR drop 2.40% of 2.5% on VDD. The top's full reroute in its ECO stage has moved setup by up to 12 ps, which the stage's 20 ps repair margin covers. A rebuild at 8 threads gave the same layouts, but another thread count or machine can move them.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates. The bank's DRC ran on 36 of its 99 windows, as the command samples a large die, and on three more draws with other seeds. The top's ran on four draws of 106 of its 529 windows on the layout of run saone_amo_06 or 07, and on thirteen on that of run saone_amo_09 (runs saone_amo_09 and signoff_11), and the command does not list which windows it drew. If the draws are independent, about 5% of the top's windows fell in none of the thirteen, so part of the top has not been checked for DRC.
 - The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
