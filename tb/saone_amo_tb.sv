@@ -334,8 +334,8 @@ module saone_amo_tb;
     // Drive every input
     clk = 0;
     pclk = 0;
-    rst_n = 0;
-    presetn = 0;
+    rst_n = 1;
+    presetn = 1;
     req_valid = 0;
     req_data = '0;
     rsp_ready = 0;
@@ -349,8 +349,6 @@ module saone_amo_tb;
     apb_pwdata = '0;
     scan_en = 0;
     scan_in = '0;
-    core_fall_times.push_back(0.0);
-    core_rise_times.push_back(-1.0);
 
     // Put pclk edges on odd picoseconds, clear of the core clock edges
     pclk_phase_ns = real'(1001 + 2 * $urandom_range(3999)) / 1000.0;
@@ -363,7 +361,16 @@ module saone_amo_tb;
     join_none
     $display("%s: seed %0d, clk period %0.3f ns, pclk phase %0.3f ns", test, seed, period_ns, pclk_phase_ns);
 
-    // Hold both resets for the minimum from time zero
+    // Assert both resets 1 ps after time zero
+    // The synchronizers reset on a falling edge of their asynchronous inputs, which a reset held low from time
+    // zero does not give when the variables start at random values.
+    #0.001;
+    rst_n = 0;
+    presetn = 0;
+    core_fall_times.push_back($realtime);
+    core_rise_times.push_back(-1.0);
+
+    // Hold both resets for the minimum
     fork
       begin
         repeat (10) @(posedge clk);
