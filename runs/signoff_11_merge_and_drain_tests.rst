@@ -131,7 +131,13 @@ The top's eight survivors were then written by hand into copies of the RTL, each
      - every ``rst_n``
      - differs in 5 runs: ``req_ready``, ``rsp_valid`` or ``wake_valid`` clears one edge later after ``rst_n`` falls, within the specification's tolerance
 
-The traces also showed that the bench scripts started every variable at zero. They built with ``--x-initial unique`` but ran without ``+verilator+rand+reset+2``, so the comment in ``tests/bench/run_bench.sh`` claimed random start values that were not used. Both bench scripts now pass that plusarg, and all 12 top runs and 10 bank runs pass from random start values. The sign-off command's own bench check runs without it.
+The traces also showed that the bench scripts started every variable at zero. They built with ``--x-initial unique`` but ran without ``+verilator+rand+reset+2``, so the comment in ``tests/bench/run_bench.sh`` claimed random start values that were not used. Both bench scripts now pass that plusarg. The command's own bench check runs without it.
+
+From random start values the top bench failed every run under Verilator seed 5, at its first ``pclk`` edges::
+
+   BENCH FAIL apb_pready high while presetn is low
+
+The bench held both resets low from time zero, and when ``presetn`` started at 0 no falling edge reached the asynchronous reset of the APB reset synchronizer, so it reset only at the first ``pclk`` edge, one edge later than the specification allows. In silicon the reset is level-sensitive, so this is an effect of event-driven simulation only. The bench now asserts both resets 1 ps after time zero. All 12 top runs and all 10 bank runs then pass under Verilator seeds 1 to 9 from random start values. With this bench (commit eef2abb) the command's bench, coverage, default mutant draw and gate-level checks passed again at the top (16, 3, 2 and 24 items), and the netlist BIST of the assembled routed netlists passed its 6 runs.
 
 Sign-off and scripts with the new benches
 -----------------------------------------
