@@ -68,3 +68,7 @@ signoff_10_mutant_draws,top,mutants,,,,,,,001ab25,2026-12-25,after the setup ref
 signoff_11_merge_and_drain_tests,top,mutants,,,,,,,20d55d8,2026-12-26,after the merge order and drain tests: default 30 of 30 and 20 of 20; seeds 1 to 5 at least 26 of 30 and 19 of 20 (seed 4 26 of 30 passes the 85% bar)
 signoff_11_merge_and_drain_tests,bank,mutants,,,,,,,74e0647,2026-12-26,after the reset in a March element: default 30 of 30 and 20 of 20; seeds 1 to 5 at least 28 of 30 and 19 of 20
 signoff_11_merge_and_drain_tests,top,drc,,,,,,,74e0647,2026-12-26,drc again with version 1.6d: default draw 668 M4.W.3 and 4 M4.S.2; seeds 10 to 15 490 to 1046 markers; all inside memories
+signoff_12_drc_windows,top,drc,,,,,,,5b0b735,2026-12-26,drc tried again with version 1.6d: default draw 668 M4.W.3 and 4 M4.S.2; seeds 16 to 26 41 to 44 and 61 to 64 352 to 1096 markers of the same rules all inside memories; 430 of 529 windows drawn over 32 draws
+signoff_12_drc_windows,bank,drc,,,,,0,,5b0b735,2026-12-26,drc --seed 4 to 15 pass; 78 of 99 windows drawn over 16 draws; 20 of the 21 undrawn hold no logic cell
+clean_rebuild_13,bank,signoff,3.8,,6.4,,0,,5b0b735,2026-12-26,make signoff THREADS=8 from a fresh checkout in 3 h 44 min with the final benches; SIGNOFF PASS; final database identical to amo_bank_06
+clean_rebuild_13,top,signoff,21.2,0,6.5,0,672,4484,5b0b735,2026-12-26,same run; SIGNOFF OPEN with only the drc tool rows; every script passes; final database identical to saone_amo_09

@@ -155,7 +155,7 @@ A first top run, started together with the bank's, failed its levels check, beca
 
 The netlist BIST of the assembled routed netlists of run saone_amo_09 passed its 6 runs with the new benches (1,420 cycles), and ``make bank-netlist`` ran the bank bench's 20 runs on the bank's final netlist, all passing, with its self-test failing as it must.
 
-The top's drc was run again on the default draw of windows with version 1.6d and gave the same 668 and 4 markers of the ``tool:`` rows. Six more draws (``--seed 10`` to ``15``) gave 490, 644, 916, 336, 1,046 and 952 markers of the same two rules, and ``make memory-pads`` placed every one inside a memory. With thirteen different draws of 106 of the 529 windows on this layout, about 5% of the windows, if the draws are independent, have still not been checked.
+The top's drc was run again on the default draw of windows with version 1.6d and gave the same 668 and 4 markers of the ``tool:`` rows. Six more draws (``--seed 10`` to ``15``) gave 490, 644, 916, 336, 1,046 and 952 markers of the same two rules, and ``make memory-pads`` placed every one inside a memory. With thirteen different draws of 106 of the 529 windows on this layout, about 5% of the windows, if the draws are independent, have still not been checked. Run signoff_12 later found that the draws are not uniform, so this estimate was wrong: these thirteen draws had checked 293 of the 529 windows.
 
 What went unchecked
 -------------------
