@@ -8,9 +8,9 @@ The routed top level (run saone_amo_09, commit 0ef0de9, after the ECO stage): th
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, run signoff_11 on the layout of amo_bank_06). The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, last in run clean_rebuild_13 on the layout of amo_bank_06). The RTL is frozen at commit 286ddfb.
 
-The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_09 (last run as signoff_11, with the current benches) passes 28 checks, setup (+21.2 ps at SS), hold (+6.5 ps), port skew (38.9 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
+The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_09 (last run in clean_rebuild_13 from a fresh checkout, with the current benches) passes 28 checks, setup (+21.2 ps at SS), hold (+6.5 ps), port skew (38.9 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
 
 The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (336 to 1,192, by the draw of windows). That is a fault of the command, seen in every run with its version 1.6d (last tried in run signoff_12), one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
 
@@ -18,8 +18,8 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | signoff_11 | 74e0647 |
-| top sign-off | SIGNOFF PASS | OPEN: 28 passed; drc open on a fault of the command (`tool:` rows) | signoff_11 | 74e0647 |
+| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | clean_rebuild_13 | 5b0b735 |
+| top sign-off | SIGNOFF PASS | OPEN: 28 passed; drc open on a fault of the command (`tool:` rows) | clean_rebuild_13 | 5b0b735 |
 | top setup and hold, every mode | no negative slack | setup +21.2 ps at SS, hold +30.2 ps at SS and +6.5 ps at FF | saone_amo_09 | 0ef0de9 |
 | top slew, capacitance, fanout | Liberty limits | no pin over, worst slew 299.7 ps of 320 at SS | saone_amo_09 | 0ef0de9 |
 | flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +6.5 ps at FF | flat-timing | 0ef0de9 |
@@ -42,7 +42,7 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 | channels between banks | at most 12 um | 5.44 um on the routed top | check-floorplan-top-final | 0ef0de9 |
 | memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
 | SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) and 0% of the top's 27,255 cells | vt-share | 6c55bed, 0ef0de9 |
-| RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | signoff_11 | 74e0647 |
+| RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | clean_rebuild_13 | 5b0b735 |
 | mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 20 of 20, bank 30 of 30 and 20 of 20; in five other draws at least 26 of 30 and 19 of 20 (top), 28 of 30 and 19 of 20 (bank) | signoff_11 | 74e0647 |
 
 Known weaknesses:
