@@ -85,6 +85,15 @@ memory-pads:
 	! $(PYTHON_EXE) tests/drc/memory_pads.py --selftest
 	@echo "memory-pads: a marker outside every memory failed, as it must"
 
+# Map the drc windows checked so far
+# The lists in runs/ were written by drawn_windows.py --save from every drc draw on the final layouts, since the
+# draws take hours. The bank's DEF is the one that its sign-off run writes.
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON_EXE) tests/drc/drawn_windows.py runs/drc_windows_bank.txt --def build/signoff/amo_bank/layout/final.def
+	$(PYTHON_EXE) tests/drc/drawn_windows.py runs/drc_windows_top.txt --def build/saone_amo/6_final.def --gds build/saone_amo/6_final.gds \
+	  --bank-windows runs/drc_windows_bank.txt
+
 # Shift every chain of the assembled final netlists
 # The four banks' 16 chains each take scan ports 0 to 63 in bank order, and the spine's chains follow from 64.
 SCAN_TOP_OUT = build/scan/saone_amo

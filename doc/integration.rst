@@ -122,7 +122,7 @@ Hand-off views
      - status
    * - GDS
      - ``build/saone_amo/6_final.gds``, ``build/amo_bank/6_final.gds``
-     - both built. The bank's is signed off. The top's passes every sign-off check but drc, which ``signoff/pending`` lists as a fault of the command.
+     - both built. The bank's is signed off. The top's passes every sign-off check but drc, which ``signoff/pending`` lists as a fault of the command. The sign-off drc checks each level on a sample of its 10 um windows, and some windows were never drawn (see Layout checks below).
    * - LEF
      - ``build/saone_amo/abstract/saone_amo.lef``, ``build/amo_bank/abstract/amo_bank.lef``
      - abstracts of the routed layouts. Every routing layer is blocked over the die of each.
@@ -138,6 +138,11 @@ Hand-off views
    * - SDC
      - ``flow/constraints/*.sdc``
      - one file for each mode and level
+
+Layout checks
+-------------
+
+The sign-off drc runs the kit's deck on a sample of 10 um windows in each run, 36 of the bank's 99 and 106 of the top's 529, and each ``--seed`` draws another sample. ``make drc-windows`` maps the windows that every draw made on the final layouts has reached, from the lists in ``runs/``. The top's windows over a bank also hold the bank's shapes, so every part of the bank has been checked at one level or the other. Inside a memory outline, though, the top's drc cannot judge the two M4 rules that it misreads there. The windows that no top draw has reached lie almost all over the banks, where the top's own M6 and M7 routes, its vias onto the banks' M5 straps and its M8 and M9 mesh have not been checked. Include the whole block in your full-chip DRC.
 
 What you must provide
 ---------------------
