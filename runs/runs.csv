@@ -74,3 +74,4 @@ clean_rebuild_13,bank,signoff,3.8,,6.4,,0,,5b0b735,2026-12-26,make signoff THREA
 clean_rebuild_13,top,signoff,21.2,0,6.5,0,672,4484,5b0b735,2026-12-26,same run; SIGNOFF OPEN with only the drc tool rows; every script passes; final database identical to saone_amo_09
 signoff_13_drc_draws,top,drc,,,,,,,5754951,2026-12-26,drc tried again with version 1.6d: default draw 668 M4.W.3 and 4 M4.S.2; seeds 4 5 27 to 40 and 45 to 57 166 to 1206 markers of the same rules all inside memories; 503 of 529 windows drawn over 59 draws
 signoff_13_drc_draws,bank,drc,,,,,0,,5754951,2026-12-26,drc --seed 1 to 3 and 16 to 18 pass; still 78 of 99 windows over 19 draws; the top's draws over the four placements reach every part of the other 21
+signoff_14_drc_retry,top,drc,,,,,,,41723f7,2026-12-26,drc tried again with version 1.6d: default draw 668 M4.W.3 and 4 M4.S.2; seeds 58 to 60 65 66 504 to 1084 markers of the same rules all inside memories; 504 of 529 windows drawn over 64 draws
