@@ -30,11 +30,12 @@ foreach inst [$block getInsts] {
 # Buffer the routed nets near the slew limit
 # repair_design leaves a few routed nets over the Liberty limit of 320 ps, because its own estimate of
 # the wire is shorter than the route (an SDFHx1 output at the south station, the INVx2 drivers of the
-# broadcast to the four banks). Each net with a pin within 30 ps of the limit gets a BUFx6f beside its
+# broadcast to the four banks). Each net with a pin within 50 ps of the limit gets a BUFx6f beside its
 # driver that takes over all of its loads. Nets whose driver is already a buffer or inverter of that
-# strength are left to repair_design.
+# strength are left to repair_design. The full reroute below has moved a scan input's slew from 287 to
+# 323 ps, so 30 ps was not enough.
 global_route -start_incremental
-set_max_transition 290 [current_design]
+set_max_transition 270 [current_design]
 set report $::env(TOP_BUILD)/reports/5_3_eco_slew.rpt
 report_check_types -max_slew -violators > $report
 set_max_transition 320 [current_design]
@@ -70,6 +71,72 @@ dict for {name net} $slow_nets {
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   puts "eco: $name buffered after [$driver getName] ([[$driver getMaster] getName])"
+  incr index
+}
+
+# Split the clock leaves with a slow edge at the slow corner
+# The tree's buffers were sized for 65 ps at the slow corner, which keeps 60 ps at the typical one, but the
+# clock pins must meet 60 ps at every corner. On the routed wires a few spine leaves of 20 sinks reach 57 to
+# 65 ps, mostly from the wire. Each leaf with a pin over the target gets a second buffer of its driver's
+# master on the same tree net, which takes the sinks of the half of the leaf's box away from the driver.
+set clock_slew_target 52.0
+set slow_leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_slew_target} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "eco: [get_full_name $pin] at $slew ps has no buffer to split"
+    continue
+  }
+  dict set slow_leaves [$net getName] $net
+}
+
+set index 0
+dict for {name net} $slow_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm getInst] ne $driver} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+  }
+
+  # Cut the sinks at the median of the box's longer side
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set driver_position [lindex [$driver getLocation] [expr {$axis - 1}]]
+  set moved [expr {abs($driver_position - [lindex $low 0 $axis]) < abs($driver_position - [lindex $high end $axis]) ? \
+    $high : $low}]
+
+  # Drive the far half from a copy of the leaf buffer at its centre
+  set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_leaf_$index"]
+  set leaf [odb::dbNet_create $block "eco_clock_net_$index"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf
+  set x 0
+  set y 0
+  foreach sink $moved {
+    lassign $sink iterm sink_x sink_y
+    $iterm disconnect
+    $iterm connect $leaf
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: $name split, [llength $moved] of [llength $sinks] sinks onto [$buffer getName]"
   incr index
 }
 global_connect

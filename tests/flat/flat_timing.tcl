@@ -13,7 +13,7 @@ proc finish {verdict detail} {
   set handle [open $result_file w]
   puts $handle [list $label $corner $verdict $detail]
   close $handle
-  if {[llength $detail] == 7} {
+  if {[llength $detail] == 8} {
     puts "flat $label $corner: $verdict"
   } else {
     puts "flat $label $corner: $verdict, $detail"
@@ -247,11 +247,46 @@ if {$mode eq "func"} {
   }
 }
 
-# Judge every slack
-set negative 0
+# Clock pin slew
+# Sign-off holds the clock pins of both levels to its limit at the typical corner only, and the plan holds them
+# to the same limit at every corner. Every clock pin of a flop, clock gate or memory is read here, and the
+# clock gates are added by name, since their clock pins are not register clocks to the timer.
+set slew_limit $::env(FLAT_CLOCK_SLEW_LIMIT_PS)
+set clock_pins [get_pins -hierarchical * -filter "is_register_clock == 1"]
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+  lappend clock_pins [get_pins [get_full_name $gate]/CLK]
+}
+set worst_slew 0.0
+set worst_slew_pin none
+set worst_bank_slew 0.0
+set slew_over 0
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} continue
+  if {[string match u_bank* [get_full_name $pin]] && $slew > $worst_bank_slew} {
+    set worst_bank_slew $slew
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [string map {"\\" "" "{" "" "}" "" " " ""} [get_full_name $pin]]
+  }
+  if {$slew > $slew_limit} {
+    incr slew_over
+  }
+}
+if {![llength $clock_pins]} {
+  finish FAIL "no clock pin found"
+}
+set clock_slew [list [format %.1f $worst_slew] $worst_slew_pin $slew_over [llength $clock_pins] \
+  [format %.1f $worst_bank_slew] $slew_limit]
+puts [format "flat %s %s: %d clock pins, worst slew %.1f ps at %s, %.1f ps in the banks, %d over %s ps" $label \
+  $corner [llength $clock_pins] $worst_slew $worst_slew_pin $worst_bank_slew $slew_over $slew_limit]
+
+# Judge every slack and the clock slew
+set failed 0
 foreach value [list $setup_wns $hold_wns] {
   if {$value ne "" && $value < 0} {
-    set negative 1
+    set failed 1
   }
 }
 foreach row $boundary {
@@ -260,14 +295,17 @@ foreach row $boundary {
       finish FAIL "[lindex $row 0] has a boundary with no timed path"
     }
     if {$value < 0} {
-      set negative 1
+      set failed 1
     }
   }
 }
 foreach row $interface {
   if {[lindex $row 2] eq "over"} {
-    set negative 1
+    set failed 1
   }
 }
-set detail [list $setup_wns $setup_tns $hold_wns $hold_tns $boundary $conditions $interface]
-finish [expr {$negative ? "FAIL" : "PASS"}] $detail
+if {$slew_over} {
+  set failed 1
+}
+set detail [list $setup_wns $setup_tns $hold_wns $hold_tns $boundary $conditions $interface $clock_slew]
+finish [expr {$failed ? "FAIL" : "PASS"}] $detail
