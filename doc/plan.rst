@@ -590,6 +590,8 @@ Sign-off holds the top's port registers to 50 ps of the mean clock arrival over 
 
 The memory clock pins are clocked about 40 ps before the registers that drive their inputs, at the slow corner (design review R1). Most of the macros' 50 ps hold time is then met by skew instead of by hold buffers on the 478 memory inputs of each bank. The memory inputs come straight from flops through the BIST mux and have hundreds of picoseconds of setup slack to pay for this, and the read path gains the offset. The offset shrinks at the fast corner, where hold is checked. In the routed bank the memories are clocked 40.7 to 45.2 ps early at the slow corner and 19.5 to 23.3 ps early at the fast corner. The memory clock pins are taken off the clock net before the tree is built, and each memory is then driven by its own BUFx12f hung from a trunk buffer on the root net, chosen so that the offset falls in that range.
 
+The slew at every clock pin of a flop, clock gate or memory must stay within 60 ps at every corner. Sign-off checks it at the typical corner, and flat timing reads every clock pin of both levels at the slow and fast corners and fails above 60 ps. After the tree is built, each tree buffer whose loads see more than 65 ps at the slow corner is upsized (``CLOCK_SLEW_TARGET``), which the placement estimate puts below 60 ps at the typical corner. On the routed top three spine leaves of 20 flops still reached 57 to 65 ps at the slow corner, mostly from the wire of a leaf spread over up to 45 um (run saone_amo_10). The ECO stage therefore gives every leaf with a clock pin above 52 ps at the slow corner a second buffer of the same size on the same tree net, which takes the half of the leaf's flops farther from the driver. The bank's own tree stays within 56.8 ps at the slow corner without this step.
+
 Power grid and IR drop
 ----------------------
 
@@ -722,4 +724,4 @@ Two statements were added to the specifications after the freeze, both describin
 Open work
 ---------
 
-The bank partition is signed off (run amo_bank_06, and again on the same layout in run signoff_08). The top level is routed to GDS and repaired by its ECO stage, with the spine's chains stitched by clock gate and the port registers' leaves hung at the mean (run saone_amo_09_port_leaves_all). Its sign-off run passes every check but drc, with setup +21.2 ps at SS, hold +6.5 ps at FF and port skew 38.9 ps, and flat timing across both levels, the netlist BIST of the assembled routed netlists and the scan shift of all 92 chains pass on that layout. A ``make signoff`` from a fresh checkout rebuilt the same layouts of both levels file for file (runs clean_rebuild_12 and clean_rebuild_13). The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the bank's memory grid pads read as M4 width and spacing markers there. That is a fault of the sign-off command, and ``signoff/pending`` lists it with ``make memory-pads`` standing in. The drc of each level checks a sample of its 10 um windows, and ``make drc-windows`` maps the windows that the draws on the final layouts have reached. You should expect the thin setup and hold margins to move when the top is rebuilt.
+The bank partition is signed off (run amo_bank_06, and again on the same layout in run signoff_08). The top level is routed to GDS and repaired by its ECO stage, with the spine's chains stitched by clock gate, the port registers' leaves hung at the mean (run saone_amo_09_port_leaves_all) and the slow clock leaves split (run saone_amo_10_clock_leaves). Its sign-off run passes every check but drc, with setup +18.0 ps at SS, hold +6.4 ps at FF and port skew 38.0 ps, and flat timing across both levels, the clock pin slew at the slow and fast corners, the netlist BIST of the assembled routed netlists and the scan shift of all 92 chains pass on that layout. A ``make signoff`` from a fresh checkout rebuilt the layouts of both levels file for file before the clock leaves were split (runs clean_rebuild_12 and clean_rebuild_13), and has not run since. The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the bank's memory grid pads read as M4 width and spacing markers there. That is a fault of the sign-off command, and ``signoff/pending`` lists it with ``make memory-pads`` standing in. The drc of each level checks a sample of its 10 um windows, and ``make drc-windows`` maps the windows that the draws on the final layouts have reached. You should expect the thin setup and hold margins to move when the top is rebuilt.

@@ -75,3 +75,6 @@ clean_rebuild_13,top,signoff,21.2,0,6.5,0,672,4484,5b0b735,2026-12-26,same run; 
 signoff_13_drc_draws,top,drc,,,,,,,5754951,2026-12-26,drc tried again with version 1.6d: default draw 668 M4.W.3 and 4 M4.S.2; seeds 4 5 27 to 40 and 45 to 57 166 to 1206 markers of the same rules all inside memories; 503 of 529 windows drawn over 59 draws
 signoff_13_drc_draws,bank,drc,,,,,0,,5754951,2026-12-26,drc --seed 1 to 3 and 16 to 18 pass; still 78 of 99 windows over 19 draws; the top's draws over the four placements reach every part of the other 21
 signoff_14_drc_retry,top,drc,,,,,,,41723f7,2026-12-26,drc tried again with version 1.6d: default draw 668 M4.W.3 and 4 M4.S.2; seeds 58 to 60 65 66 504 to 1084 markers of the same rules all inside memories; 504 of 529 windows drawn over 64 draws
+saone_amo_10_clock_leaves,top,signoff,20.4,0,4.2,0,672,4486,c2f966f,2026-12-26,ECO splits 3 clock leaves and 1 delay net over 52 ps at SS (uncommitted on c2f966f); clock pin slew at SS 65.0 to 56.8 ps; SIGNOFF FAIL on one scan input at 322.5 ps of slew after the reroute
+saone_amo_10_clock_leaves,top,signoff,18.0,0,6.4,0,672,4491,bcc2ce6,2026-12-26,ECO buffers routed nets within 50 ps of the slew limit (69 nets); clock pin slew 49.1 ps top and 56.8 ps banks at SS and 43.1 ps at TT; port skew 38.0 ps; 27299 cells; SIGNOFF OPEN with only the drc tool rows; every script passes
+saone_amo_10_clock_leaves,top,drc,,,,,,,bcc2ce6,2026-12-26,default draw and seeds 4 5 6 7 11 36 9 on the new GDS; only the memory pad rules; every marker inside a memory; 247 of 529 windows

@@ -15,7 +15,7 @@ More draws
 
 Run signoff_12 had shown that the draws of windows are not uniform, and that the top's windows over the banks came up rarely. Twenty-seven more draws of the top (``--seed 27`` to ``40`` and ``45`` to ``57``) and three of the bank (``--seed 16`` to ``18``) ran on the same layouts, at four and three threads. The top's ``--seed 4`` and ``5`` and the bank's ``--seed 1`` to ``3`` ran again, because their output folders had been cleared to free disk. Every new top draw failed only on the two memory pad rules, with 166 to 1,206 markers, and ``make memory-pads`` placed each of them inside a memory. Every bank draw passed.
 
-``tests/drc/drawn_windows.py`` now writes the windows of each run to a list (``--save``) and reads such lists in place of the output folders, whose window files take 1.6 GB for each top draw. The lists of every draw are ``runs/drc_windows_bank.txt`` and ``runs/drc_windows_top.txt``, and ``make drc-windows`` prints the maps from them. In the lists ``signoff_full_bank`` is the bank's default draw, from its full run, and ``signoff_drc_retry17`` the top's.
+``tests/drc/drawn_windows.py`` now writes the windows of each run to a list (``--save``) and reads such lists in place of the output folders, whose window files take 1.6 GB for each top draw. The lists of every draw are ``runs/drc_windows_bank.txt`` and ``runs/drc_windows_top.txt`` (``runs/drc_windows_top_09.txt`` since run saone_amo_10), and ``make drc-windows`` prints the maps from them. In the lists ``signoff_full_bank`` is the bank's default draw, from its full run, and ``signoff_drc_retry17`` the top's.
 
 .. list-table::
    :header-rows: 1

@@ -55,7 +55,7 @@ Five more draws of the top (``--seed 58`` to ``60``, ``65`` and ``66``) ran on t
      - 0
      - 1
 
-The five draws reached one window that no draw had reached before, so the top now has 504 of its 529 windows checked over 64 draws. Their windows are added to ``runs/drc_windows_top.txt``. No further draws were run, since the last seven found one new window between them.
+The five draws reached one window that no draw had reached before, so the top now has 504 of its 529 windows checked over 64 draws. Their windows are added to ``runs/drc_windows_top.txt`` (``runs/drc_windows_top_09.txt`` since run saone_amo_10). No further draws were run, since the last seven found one new window between them.
 
 ::
 
