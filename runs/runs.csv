@@ -78,3 +78,4 @@ signoff_14_drc_retry,top,drc,,,,,,,41723f7,2026-12-26,drc tried again with versi
 saone_amo_10_clock_leaves,top,signoff,20.4,0,4.2,0,672,4486,c2f966f,2026-12-26,ECO splits 3 clock leaves and 1 delay net over 52 ps at SS (uncommitted on c2f966f); clock pin slew at SS 65.0 to 56.8 ps; SIGNOFF FAIL on one scan input at 322.5 ps of slew after the reroute
 saone_amo_10_clock_leaves,top,signoff,18.0,0,6.4,0,672,4491,bcc2ce6,2026-12-26,ECO buffers routed nets within 50 ps of the slew limit (69 nets); clock pin slew 49.1 ps top and 56.8 ps banks at SS and 43.1 ps at TT; port skew 38.0 ps; 27299 cells; SIGNOFF OPEN with only the drc tool rows; every script passes
 saone_amo_10_clock_leaves,top,drc,,,,,,,bcc2ce6,2026-12-26,default draw and seeds 4 5 6 7 11 36 9 on the new GDS; only the memory pad rules; every marker inside a memory; 247 of 529 windows
+saone_amo_10_clock_leaves,top,drc,,,,,,,f5069f9,2026-12-26,seeds 19 23 39 on the new GDS; only the memory pad rules; every marker inside a memory; 298 of 529 windows

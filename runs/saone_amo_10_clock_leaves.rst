@@ -151,16 +151,34 @@ The full reroute changed the top's wires everywhere, so the drc draws of runs si
      - 554
      - 0
      - 247
+   * - seed 19
+     - 456
+     - 8
+     - 464
+     - 0
+     - 263
+   * - seed 23
+     - 806
+     - 8
+     - 814
+     - 0
+     - 281
+   * - seed 39
+     - 588
+     - 0
+     - 588
+     - 0
+     - 298
 
 ::
 
-   drawn_windows: 247 of 529 windows drawn (46.7%)
-   drawn_windows: of 282 undrawn windows, 267 hold no logic cell of this level, and the others at most 42
-   drawn_windows: of 282 undrawn windows, 256 lie over a bank and 26 outside the banks
+   drawn_windows: 298 of 529 windows drawn (56.3%)
+   drawn_windows: of 231 undrawn windows, 218 hold no logic cell of this level, and the others at most 42
+   drawn_windows: of 231 undrawn windows, 212 lie over a bank and 19 outside the banks
 
 The bank's GDS is the same in both top layouts, so the earlier draws still reach every part of the bank's 21 undrawn windows, and ``make drc-windows`` prints that result from both lists.
 
 What went unchecked
 -------------------
 
-The new ECO stage has not been rebuilt from a fresh checkout, so ``make signoff`` has not yet reproduced this layout. The top's own shapes in 282 of its 529 windows, 15 of them with cells of the spine, have not been checked for DRC on this layout.
+The new ECO stage has not been rebuilt from a fresh checkout, so ``make signoff`` has not yet reproduced this layout. The top's own shapes in 231 of its 529 windows, 13 of them with cells of the spine, have not been checked for DRC on this layout.
