@@ -79,3 +79,5 @@ saone_amo_10_clock_leaves,top,signoff,20.4,0,4.2,0,672,4486,c2f966f,2026-12-26,E
 saone_amo_10_clock_leaves,top,signoff,18.0,0,6.4,0,672,4491,bcc2ce6,2026-12-26,ECO buffers routed nets within 50 ps of the slew limit (69 nets); clock pin slew 49.1 ps top and 56.8 ps banks at SS and 43.1 ps at TT; port skew 38.0 ps; 27299 cells; SIGNOFF OPEN with only the drc tool rows; every script passes
 saone_amo_10_clock_leaves,top,drc,,,,,,,bcc2ce6,2026-12-26,default draw and seeds 4 5 6 7 11 36 9 on the new GDS; only the memory pad rules; every marker inside a memory; 247 of 529 windows
 saone_amo_10_clock_leaves,top,drc,,,,,,,f5069f9,2026-12-26,seeds 19 23 39 on the new GDS; only the memory pad rules; every marker inside a memory; 298 of 529 windows
+clean_rebuild_14,bank,signoff,3.8,,6.4,,0,,76593b8,2026-12-27,make signoff THREADS=8 from a fresh checkout in 3 h 54 min; SIGNOFF PASS; final database identical to amo_bank_06
+clean_rebuild_14,top,signoff,18.0,0,6.4,0,672,4491,76593b8,2026-12-27,same run; SIGNOFF OPEN with only the drc tool rows; every script passes; route ECO and final databases identical to saone_amo_10

@@ -8,18 +8,18 @@ The routed top level (run saone_amo_10, commit bcc2ce6, after the ECO stage): th
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, last in run clean_rebuild_13 on the layout of amo_bank_06). The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, last in run clean_rebuild_14 on the layout of amo_bank_06). The RTL is frozen at commit 286ddfb.
 
 The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage gives the clock leaves with a slow edge at the slow corner a second buffer, buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_10 passes 28 checks, setup (+18.0 ps at SS), hold (+6.4 ps), port skew (38.0 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, with the clock pin slew of both levels at the slow and fast corners, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
 
 The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (166 to 1,206, by the draw of windows, 672 in the default draw). That is a fault of the command, seen in every run with its version 1.6d (last tried in run saone_amo_10), one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
 
-`make signoff` has run in one pass from a fresh checkout six times (runs clean_rebuild_07 to clean_rebuild_13, 3.5 to 4 hours each at 8 threads). The last, at commit 5b0b735 with the final benches, rebuilt the layouts of runs amo_bank_06 and saone_amo_09 file for file, with the same verdicts and every script passing. The top's ECO stage has changed since (run saone_amo_10), and its new layout has been built only from the cached route of run saone_amo_09, not yet from a fresh checkout.
+`make signoff` has run in one pass from a fresh checkout seven times (runs clean_rebuild_07 to clean_rebuild_14, 3.5 to 4 hours each at 8 threads). The last, at commit 76593b8, rebuilt the layouts of runs amo_bank_06 and saone_amo_10 file for file, with the same verdicts and every script passing.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | clean_rebuild_13 | 5b0b735 |
-| top sign-off | SIGNOFF PASS | OPEN: 28 passed; drc open on a fault of the command (`tool:` rows) | clean_rebuild_13 | 5b0b735 |
+| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | clean_rebuild_14 | 76593b8 |
+| top sign-off | SIGNOFF PASS | OPEN: 28 passed; drc open on a fault of the command (`tool:` rows) | clean_rebuild_14 | 76593b8 |
 | top setup and hold, every mode | no negative slack | setup +18.0 ps at SS, hold +28.5 ps at SS and +6.4 ps at FF | saone_amo_10 | bcc2ce6 |
 | top slew, capacitance, fanout | Liberty limits | no pin over, worst slew 285.8 ps of 320 at SS | saone_amo_10 | bcc2ce6 |
 | flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +6.4 ps at FF | flat-timing | bcc2ce6 |
@@ -42,14 +42,14 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 | channels between banks | at most 12 um | 5.44 um on the routed top | check-floorplan-top-final | bcc2ce6 |
 | memory clock offset | about 40 ps early at SS | 40.7 to 45.2 ps early | amo_bank_03 | 6c55bed |
 | SLVT share | at most 25% of cells | 0% in the bank (5.0% LVT) and 0% of the top's 27,299 cells | vt-share | 6c55bed, bcc2ce6 |
-| RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | clean_rebuild_13 | 5b0b735 |
+| RTL coverage | 90% lines and branches | top 98.8% and 98.7%, bank 100% and 100% | clean_rebuild_14 | 76593b8 |
 | mutants | 26 of 30 and 14 of 20 caught | top 30 of 30 and 20 of 20, bank 30 of 30 and 20 of 20; in five other draws at least 26 of 30 and 19 of 20 (top), 28 of 30 and 19 of 20 (bank) | signoff_11 | 74e0647 |
 
 Known weaknesses:
 
 - One of the bank's control mutants (the reset term of the barrier unit's wake register) shows only under a one-cycle reset, which the top never applies, so only the bank's own bench catches it. The command counts that bench for mutants and coverage but not at a release, where the bank's control figure is 19 of 20, and runs it in neither its bench nor its gatesim check. `make bank-netlist` stands in there: it runs the bank bench's 10 runs on the bank's final netlist from all ones and from a random start, all passing, and fails as it must with one BIST fail flag held at 0.
 - Six mutant draws at each level (the default and `--seed 1` to `5`, run signoff_11) leave 13 survivors, and every draw meets both bars (top at least 26 of 30 and 19 of 20, bank at least 28 of 30 and 19 of 20). None of them was shown equivalent by a formal tool. One is the core reset synchronizer's output flop without its asynchronous reset, which the specification's tolerance of four `clk` edges allows. One, the ingress skid buffer's clock gate on an inverted clock, shows only when `req_data` changes later than its 400 ps input budget allows. The other eleven were reasoned cycle by cycle and run in lock step against the original on every run of their level's bench, and change nothing at the ports or only `rsp_data` while `rsp_valid` is low: a queue count bit in two forms, two memory read enables, two terms of the BIST drain check that other terms cover, a memory write clock, and four bank reset terms that the clear pass overrides.
-- The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.4 ps at FF (a shift link between two spine flops), IR drop 2.40% of 2.5% on VDD, and a bank memory's clock pin slew of 56.8 ps of 60 at SS. The top's full reroute in its ECO stage has moved setup by up to 12 ps and a data pin's slew by 35 ps, which the stage's margins of 20 ps and 50 ps cover. A rebuild at 8 threads gave the same layouts up to run saone_amo_09, but another thread count or machine can move them.
+- The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.4 ps at FF (a shift link between two spine flops), IR drop 2.40% of 2.5% on VDD, and a bank memory's clock pin slew of 56.8 ps of 60 at SS. The top's full reroute in its ECO stage has moved setup by up to 12 ps and a data pin's slew by 35 ps, which the stage's margins of 20 ps and 50 ps cover. A rebuild at 8 threads gave the same layouts up to run saone_amo_10, but another thread count or machine can move them.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates.
 - The command's drc checks a large die on a sample of its 10 um windows, and the windows of a draw depend only on its seed. On the top's current layout (`make drc-windows`) the default draw and 10 others (run saone_amo_10) have checked 298 of its 529 windows. The 64 draws of runs signoff_12 to signoff_14 had checked 504 on the layout of run saone_amo_09, but the new ECO stage routed every wire again. Every draw on either layout failed only on the two memory pad rules. The bank's 19 draws have checked 78 of its 99 windows, and the top's draws on either layout, which hold the same bank GDS, reach every part of the other 21 in some placement, except for the two M4 rules that the top's drc misreads inside the memories. The top's own shapes in its 231 undrawn windows on the current layout, 13 of them with cells of the spine, have not been checked for DRC.
 - The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
