@@ -81,3 +81,4 @@ saone_amo_10_clock_leaves,top,drc,,,,,,,bcc2ce6,2026-12-26,default draw and seed
 saone_amo_10_clock_leaves,top,drc,,,,,,,f5069f9,2026-12-26,seeds 19 23 39 on the new GDS; only the memory pad rules; every marker inside a memory; 298 of 529 windows
 clean_rebuild_14,bank,signoff,3.8,,6.4,,0,,76593b8,2026-12-27,make signoff THREADS=8 from a fresh checkout in 3 h 54 min; SIGNOFF PASS; final database identical to amo_bank_06
 clean_rebuild_14,top,signoff,18.0,0,6.4,0,672,4491,76593b8,2026-12-27,same run; SIGNOFF OPEN with only the drc tool rows; every script passes; route ECO and final databases identical to saone_amo_10
+signoff_15_drc_draws,top,drc,,,,,,,8bf5ed3,2026-12-27,23 more draws on the GDS of saone_amo_10 (seeds 35 42 50 61 26 63 47 37 45 53 44 66 13 52 27 30 15 49 18 38 22 25 41); 438 to 1206 markers of the memory pad rules only all inside memories; 476 of 529 windows
