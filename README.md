@@ -12,7 +12,7 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 
 The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage gives the clock leaves with a slow edge at the slow corner a second buffer, buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_10 passes 28 checks, setup (+18.0 ps at SS), hold (+6.4 ps), port skew (38.0 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, with the clock pin slew of both levels at the slow and fast corners, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
 
-The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (166 to 1,206, by the draw of windows, 672 in the default draw). That is a fault of the command, seen in every run with its version 1.6d (last tried in run saone_amo_10), one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
+The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (166 to 1,206, by the draw of windows, 672 in the default draw). That is a fault of the command, seen in every run with its version 1.6d (last tried in runs clean_rebuild_14 and signoff_15), one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
 
 `make signoff` has run in one pass from a fresh checkout seven times (runs clean_rebuild_07 to clean_rebuild_14, 3.5 to 4 hours each at 8 threads). The last, at commit 76593b8, rebuilt the layouts of runs amo_bank_06 and saone_amo_10 file for file, with the same verdicts and every script passing.
 
