@@ -142,7 +142,7 @@ Hand-off views
 Layout checks
 -------------
 
-The sign-off drc runs the kit's deck on a sample of 10 um windows in each run, 36 of the bank's 99 and 106 of the top's 529, and each ``--seed`` draws another sample. ``make drc-windows`` maps the windows that every draw made on the final layouts has reached, from the lists in ``runs/``. The top's windows over a bank also hold the bank's shapes, so every part of the bank has been checked at one level or the other. Inside a memory outline, though, the top's drc cannot judge the two M4 rules that it misreads there. On the top's current layout the draws have reached 512 of the 529 windows, and the top's own shapes in the other 17, all over a bank, have not been checked. Include the whole block in your full-chip DRC.
+The sign-off drc runs the kit's deck on a sample of 10 um windows in each run, 36 of the bank's 99 and 106 of the top's 529, and each ``--seed`` draws another sample. ``make drc-windows`` maps the windows that every draw made on the final layouts has reached, from the lists in ``runs/``. The top's windows over a bank also hold the bank's shapes, so every part of the bank has been checked at one level or the other. Inside a memory outline, though, the top's drc cannot judge the two M4 rules that it misreads there. On the top's current layout the draws have reached 523 of the 529 windows, and the top's own shapes in the other 6, all over a bank, have not been checked. Include the whole block in your full-chip DRC.
 
 What you must provide
 ---------------------
