@@ -83,4 +83,4 @@ clean_rebuild_14,bank,signoff,3.8,,6.4,,0,,76593b8,2026-12-27,make signoff THREA
 clean_rebuild_14,top,signoff,18.0,0,6.4,0,672,4491,76593b8,2026-12-27,same run; SIGNOFF OPEN with only the drc tool rows; every script passes; route ECO and final databases identical to saone_amo_10
 signoff_15_drc_draws,top,drc,,,,,,,8bf5ed3,2026-12-27,23 more draws on the GDS of saone_amo_10 (seeds 35 42 50 61 26 63 47 37 45 53 44 66 13 52 27 30 15 49 18 38 22 25 41); 438 to 1206 markers of the memory pad rules only all inside memories; 476 of 529 windows
 signoff_16_drc_draws,top,drc,,,,,,,f28557e,2026-12-27,default draw again with version 1.6d (668 and 4 markers as before) and 30 more draws on the GDS of saone_amo_10 (seeds 8 10 12 14 16 17 20 21 24 28 31 33 40 43 48 51 54 56 57 64 and new seeds 67 to 76); 166 to 1080 markers of the memory pad rules only all inside memories; 512 of 529 windows
-signoff_17_drc_draws,top,drc,,,,,,,354ac42,2026-12-27,default draw again with version 1.6d (668 and 4 markers as before) and 26 more draws on the GDS of saone_amo_10 (new seeds 77 to 86 and 93 to 108); 304 to 1222 markers of the memory pad rules only all inside memories; 523 of 529 windows
+signoff_17_drc_draws,top,drc,,,,,,,354ac42,2026-12-27,default draw again with version 1.6d (668 and 4 markers as before) and 28 more draws on the GDS of saone_amo_10 (new seeds 77 to 88 and 93 to 108); 304 to 1222 markers of the memory pad rules only all inside memories; 523 of 529 windows

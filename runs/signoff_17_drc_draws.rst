@@ -1,7 +1,7 @@
 signoff 17: drc retried, and draws toward the last windows of the top
 =====================================================================
 
-After run signoff_16 the draws on the top's current layout had checked 512 of its 529 windows of 10 um, and 17 were left, all over a bank. The command, still at version 1.6d, was first tried again on the default draw of the top (``signoff run signoff/saone_amo.toml --only drc -j 4``) to see whether its ``tool:`` rows still hold. Then new seeds that no earlier run had drawn, 77 to 86 and 93 to 108, were run with ``--only drc -j 3 --seed N``, five at a time, on the final GDS of run saone_amo_10, until a fixed start cutoff. Seeds 87 to 92 were not started.
+After run signoff_16 the draws on the top's current layout had checked 512 of its 529 windows of 10 um, and 17 were left, all over a bank. The command, still at version 1.6d, was first tried again on the default draw of the top (``signoff run signoff/saone_amo.toml --only drc -j 4``) to see whether its ``tool:`` rows still hold. Then new seeds that no earlier run had drawn, 77 to 88 and 93 to 108, were run with ``--only drc -j 3 --seed N``, five at a time, on the final GDS of run saone_amo_10, until a fixed start cutoff. Seeds 89 to 92 were not started.
 
 The default draw
 ----------------
@@ -47,6 +47,8 @@ seed 83    1,180       0            1,180        0             523
 seed 84      660       4              664        0             523
 seed 85      380       0              380        0             523
 seed 86      962       4              966        0             523
+seed 87      596       0              596        0             523
+seed 88    1,048      12            1,060        0             523
 ========  ======  ======  ===============  =======  ==============
 
 ::
@@ -56,9 +58,9 @@ seed 86      962       4              966        0             523
    drawn_windows: of 6 undrawn windows, 6 lie over a bank and 0 outside the banks
    drawn_windows: of the bank's 21 undrawn windows, the top's draws reach 21 in full, 0 in part and 0 not at all
 
-Eleven of the 26 new seeds added one window each, and the other fifteen added none. The markers per draw now range from 166 to 1,222, with seed 101 the largest. Across all draws on this layout, the default draw and 89 others, the deck found nothing but the two memory pad rules.
+Ten of the 28 new seeds added windows, seed 77 two and the others one each, and the other eighteen added none. The markers per draw now range from 166 to 1,222, with seed 101 the largest. Across all draws on this layout, the default draw and 91 others, the deck found nothing but the two memory pad rules.
 
 What went unchecked
 -------------------
 
-The top's own shapes in 6 of its 529 windows have not been checked for DRC on this layout. None of them holds a logic cell of the top, and every one lies over a bank, where the top draws only its routes over the banks and its power grid. No draw after seed 77 added more than one window, so the last six would take many more draws. Seeds 87 to 92 were not run, and the two ``tool:`` rows stay open.
+The top's own shapes in 6 of its 529 windows have not been checked for DRC on this layout. None of them holds a logic cell of the top, and every one lies over a bank, where the top draws only its routes over the banks and its power grid. No draw after seed 77 added more than one window, so the last six would take many more draws. Seeds 89 to 92 were not run, and the two ``tool:`` rows stay open.

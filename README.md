@@ -51,7 +51,7 @@ Known weaknesses:
 - Six mutant draws at each level (the default and `--seed 1` to `5`, run signoff_11) leave 13 survivors, and every draw meets both bars (top at least 26 of 30 and 19 of 20, bank at least 28 of 30 and 19 of 20). None of them was shown equivalent by a formal tool. One is the core reset synchronizer's output flop without its asynchronous reset, which the specification's tolerance of four `clk` edges allows. One, the ingress skid buffer's clock gate on an inverted clock, shows only when `req_data` changes later than its 400 ps input budget allows. The other eleven were reasoned cycle by cycle and run in lock step against the original on every run of their level's bench, and change nothing at the ports or only `rsp_data` while `rsp_valid` is low: a queue count bit in two forms, two memory read enables, two terms of the BIST drain check that other terms cover, a memory write clock, and four bank reset terms that the clear pass overrides.
 - The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.4 ps at FF (a shift link between two spine flops), IR drop 2.40% of 2.5% on VDD, and a bank memory's clock pin slew of 56.8 ps of 60 at SS. The top's full reroute in its ECO stage has moved setup by up to 12 ps and a data pin's slew by 35 ps, which the stage's margins of 20 ps and 50 ps cover. A rebuild at 8 threads gave the same layouts up to run saone_amo_10, but another thread count or machine can move them.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates.
-- The command's drc checks a large die on a sample of its 10 um windows, and the windows of a draw depend only on its seed. On the top's current layout (`make drc-windows`) the default draw and 89 others (runs saone_amo_10 and signoff_15 to signoff_17) have checked 523 of its 529 windows, 19 more than the 64 draws on the layout of run saone_amo_09. Every draw on either layout failed only on the two memory pad rules. The bank's 19 draws have checked 78 of its 99 windows, and the top's draws on the current layout, which hold the same bank GDS, reach every part of the other 21 in some placement, except for the two M4 rules that the top's drc misreads inside the memories. The top's own shapes in its 6 undrawn windows on the current layout, all over a bank and without a logic cell of the top, have not been checked for DRC.
+- The command's drc checks a large die on a sample of its 10 um windows, and the windows of a draw depend only on its seed. On the top's current layout (`make drc-windows`) the default draw and 91 others (runs saone_amo_10 and signoff_15 to signoff_17) have checked 523 of its 529 windows, 19 more than the 64 draws on the layout of run saone_amo_09. Every draw on either layout failed only on the two memory pad rules. The bank's 19 draws have checked 78 of its 99 windows, and the top's draws on the current layout, which hold the same bank GDS, reach every part of the other 21 in some placement, except for the two M4 rules that the top's drc misreads inside the memories. The top's own shapes in its 6 undrawn windows on the current layout, all over a bank and without a logic cell of the top, have not been checked for DRC.
 - The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
 
 ## Using the repository
