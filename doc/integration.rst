@@ -69,7 +69,7 @@ Clocks and resets
      - 100 MHz
      - driven in phase by the tester
 
-``rst_n`` and ``presetn`` are asserted asynchronously and are released inside the block on a rising edge of their own clock, so you need no synchronizer of your own. Hold each reset low for at least six ``pclk`` periods (60 ns) with both clocks running. Either reset may be asserted alone or both together. After ``rst_n`` rises, the block clears its memories and raises ``req_ready`` within 200 core cycles, and ENGINE_STATUS shows core ready from then on. The constraints bound each reset pin by one core period to its synchronizer and check no hold on it.
+``rst_n`` and ``presetn`` are asserted asynchronously and are released inside the block on a rising edge of their own clock, so you need no synchronizer of your own. Hold each reset low for at least six ``pclk`` periods (60 ns) with both clocks running. Either reset may be asserted alone or both together. After ``rst_n`` rises, the block clears its memories and raises ``req_ready`` within 200 core cycles, unless a BIST start written during that clear pass holds it low until the end of its run, about 1,560 cycles after ``rst_n`` rises. ENGINE_STATUS shows core ready from the end of the clear pass until the next core reset, also while a BIST run holds ``req_ready`` low. The constraints bound each reset pin by one core period to its synchronizer and check no hold on it.
 
 Pass-through bus
 ----------------
@@ -156,4 +156,4 @@ The limits in ``signoff/saone_amo.limits.toml`` describe the environment that th
 - keep ``scan_en`` low except while shifting
 - deliver VDD and VSS at every bump position
 
-A SETUP write over APB is held with ``apb_pready`` low until its bank answers, and the answer follows every earlier response of that bank. The write can therefore last as long as you hold ``rsp_ready`` low, or as long as the bank walks the waiters of a completed barrier, so your APB master must not time out on it.
+A SETUP write over APB is held with ``apb_pready`` low until its bank answers. The answer follows the bank's earlier responses through the spine's response buffer, but up to three of them can still be waiting at the response port when the write ends. The write can therefore last as long as you hold ``rsp_ready`` low with four or more of the bank's responses waiting, or as long as the bank walks the waiters of a completed barrier, so your APB master must not time out on it.

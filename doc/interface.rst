@@ -174,7 +174,7 @@ A request with an error status has no other effect. A request with both a bad op
 Banks and ordering
 ------------------
 
-Each request goes to bank ``address[1:0]``, errors included. Inside a bank, requests are performed and answered in the order in which they were accepted. Requests to different banks may be answered in any order, so you must match responses to requests by ``handle`` and bank, not by position. Responses of different banks that wait to leave the engine are sent round robin. After a response of bank ``b``, the next one comes from the first of banks ``b + 1``, ``b + 2``, ``b + 3`` and ``b`` (modulo 4) that has a response waiting, so a bank never waits behind more than three responses of other banks. Requests to one word, or arrivals at one barrier, are performed one at a time in acceptance order, with every operation seeing the result of all earlier ones, including the one accepted in the cycle before.
+Each request goes to bank ``address[1:0]``, errors included. Inside a bank, requests are performed and answered in the order in which they were accepted. Requests to different banks may be answered in any order, and the response carries no bank, so you must match responses to requests by ``handle``, not by position. Requests outstanding in different banks at once need different handles if their responses must be told apart. Responses of different banks that wait to leave the engine are merged round robin. After the merge takes a response of bank ``b``, it takes the next from the first of banks ``b + 1``, ``b + 2``, ``b + 3`` and ``b`` (modulo 4) that has one waiting in its buffer. Up to three merged responses wait in the merge register and the two registers behind it and leave first after a stall, so a bank never waits behind more than six responses of other banks. Requests to one word, or arrivals at one barrier, are performed one at a time in acceptance order, with every operation seeing the result of all earlier ones, including the one accepted in the cycle before.
 
 Wake word
 ---------
@@ -201,7 +201,7 @@ An arrival at a barrier whose target is zero returns NO_TARGET. Otherwise the ar
 - When the new count is below the target, the arrival is stored as a waiter. If its bank has no free waiter entry at that moment it returns NO_ENTRY instead, and the count does not change. With setups refused beyond 128 reserved entries, this can only happen while a walk still holds entries of an earlier completion. A walk returns each waiter entry when it reads it, at most 16 entries ahead of the wakes taken at the port, so a walk held up by ``wake_ready`` keeps the rest of its entries.
 - When the new count equals the target, the barrier completes. The response carries the target. The count returns to zero, the generation increments (modulo 256), and the barrier is armed again with the same target and reservation. One wake is then sent for every waiter of the completed generation: the completing arrival first, then the stored waiters, newest first. Each wake carries the generation before the increment.
 
-A bank sends at most one wake per cycle. Wakes of one barrier come out in the order above. Wakes of different barriers may interleave in any order. Wakes of different banks are sent round robin in the same way as responses. A bank walks one completed barrier at a time. An arrival that completes a barrier while the bank is still walking an earlier completion waits, and so does every later request of that bank, until the walk ends. Arrivals that do not complete a barrier proceed during a walk, including arrivals at the barrier being walked, which count towards its next generation.
+A bank sends at most one wake per cycle. Wakes of one barrier come out in the order above. Wakes of different barriers may interleave in any order. Wakes of different banks are merged round robin in the same way as responses, with up to three merged wakes waiting ahead of them. A bank walks one completed barrier at a time. A walk ends when the bank has sent the completing arrival's wake and read its last stored waiter, which can be up to 16 wakes ahead of the wakes taken at the port. An arrival that completes a barrier while the bank is still walking an earlier completion waits, and so does every later request of that bank, until the walk ends. Arrivals that do not complete a barrier proceed during a walk, including arrivals at the barrier being walked, which count towards its next generation.
 
 Register map
 ------------
@@ -236,7 +236,7 @@ APB transfers follow AMBA APB with wait states. Addresses are byte addresses, an
      - read
      - ``[0]`` core ready, ``[1]`` core in reset
 
-Memories are numbered 0 to 3 for the word memories ``u_word0`` to ``u_word3``, 4 for the waiter list ``u_waiter`` and 5 for the barrier table ``u_barrier``. A read of SETUP or BIST_CONTROL returns zero with OKAY. A read of any other address returns zero with ``apb_pslverr``, and so does a write to a read-only or undecoded address, which has no effect.
+Memories are numbered 0 to 3 for the word memories ``u_word0`` to ``u_word3``, 4 for the waiter list ``u_waiter`` and 5 for the barrier table ``u_barrier``. Bits that the table does not list read zero. A read of SETUP or BIST_CONTROL returns zero with OKAY. A read of an undecoded address returns zero with ``apb_pslverr``, and so does a write to a read-only or undecoded address, which has no effect. A change on the core side shows in BIST_STATUS, BIST_FAIL and ENGINE_STATUS within 6 ``pclk`` periods (60 ns).
 
 A SETUP write is carried to the barrier's bank and held with ``apb_pready`` low until the bank has answered. It ends with ``apb_pslverr`` high, and no effect, when
 
@@ -246,7 +246,7 @@ A SETUP write is carried to the barrier's bank and held with ``apb_pready`` low 
 
 A target of zero disarms the barrier and releases its reservation. A target of one completes on every arrival and reserves nothing.
 
-A BIST_CONTROL write with bit 0 set starts a BIST run. The write ends once the core side has accepted the start. It ends with ``apb_pslverr`` and no effect while a run is already in progress. A write with bit 0 clear has no effect and ends with OKAY.
+A BIST_CONTROL write with bit 0 set starts a BIST run. The write ends once the core side has accepted the start. It ends with ``apb_pslverr`` and no effect while a run is already in progress. A write with bit 0 clear has no effect and ends with OKAY, also while the core side is in reset.
 
 A BIST run takes these steps. ``req_ready`` falls, and the engine waits until every accepted request has been answered, every wake has been sent and every bank is idle. This waits for as long as ``rsp_ready`` or ``wake_ready`` holds responses or wakes back. All four banks then test their six memories with a March C- test, write zeros to them, and report. When the run is done, BIST_STATUS shows done and BIST_FAIL shows one flag per failing memory. Traffic resumes, and the memories hold zeros, so every word is zero and every barrier is disarmed with no stored waiter. SETUP writes that arrive during a run are held until the run has ended and are then performed.
 
@@ -268,15 +268,15 @@ Both resets are asynchronous on assertion and are released inside the design on 
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Clears every word, barrier and waiter, the queues and all traffic in flight, and the BIST result, so BIST_STATUS reads zero. Requests, responses and wakes in flight are lost. ``req_ready`` stays low until the engine is out of reset, which takes at most 200 core cycles after ``rst_n`` rises. A write started while the core side is in reset ends with ``apb_pslverr``. A write in progress ends with ``apb_pslverr`` unless the core side had already answered it, so a write that ends within 40 ns after ``rst_n`` falls may end either way. A BIST run in progress is abandoned and never reports done.
+     - Clears every word, barrier and waiter, the queues and all traffic in flight, and the BIST result, so BIST_STATUS reads zero. Requests, responses and wakes in flight are lost. ``req_ready`` stays low until the engine is out of reset, which takes at most 200 core cycles after ``rst_n`` rises, unless a BIST start during the clear pass holds it low until the end of its run. A write started while the core side is in reset ends with ``apb_pslverr`` without wait states. A write that starts within 40 ns after ``rst_n`` rises may also end with ``apb_pslverr``. A write in progress ends with ``apb_pslverr`` unless the core side had already answered it, so a write that ends within 40 ns after ``rst_n`` falls may end either way. A BIST run in progress is abandoned and never reports done.
    * - ``presetn`` alone
-     - Clears the APB interface and the BIST status seen over APB. A SETUP write in progress is abandoned on the APB side and the bank may or may not perform it. A BIST run in progress completes on the core side, but its result is discarded, and BIST_STATUS reads zero from the first ``pclk`` edge after ``presetn`` falls. Core traffic continues without interruption. After ``presetn`` rises, a new write is held with ``apb_pready`` low until the core side has finished any operation abandoned by the reset, so that it is never answered with an earlier operation's result.
+     - Clears the APB interface and the BIST status seen over APB. A SETUP write in progress is abandoned on the APB side and the bank may or may not perform it. A BIST start in progress is abandoned in the same way: the run may or may not take place, and its result is discarded. A BIST run in progress completes on the core side, but its result is discarded, and BIST_STATUS reads zero from the first ``pclk`` edge after ``presetn`` falls. Core traffic continues without interruption. After ``presetn`` rises, a new SETUP write or BIST start is held with ``apb_pready`` low until the core side has finished any operation abandoned by the reset, so that it is never answered with an earlier operation's result.
    * - both
      - Everything above.
 
-No port accepts a transfer while the logic behind it is in reset. ``req_ready``, ``rsp_valid`` and ``wake_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls, and a request taken before that is lost. ``req_ready`` stays low until every bank has cleared its memories after reset, and ``rsp_valid`` and ``wake_valid`` stay low until the first response or wake after it. ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` falls until ``presetn`` rises. ENGINE_STATUS shows core ready once the engine accepts requests.
+No port accepts a transfer while the logic behind it is in reset. ``req_ready``, ``rsp_valid`` and ``wake_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls, and a request taken before that is lost. ``req_ready`` stays low until every bank has cleared its memories after reset, and ``rsp_valid`` and ``wake_valid`` stay low until the first response or wake after it. ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` falls until ``presetn`` rises. ENGINE_STATUS shows core ready from the end of the clear pass after ``rst_n`` until the next core reset, also while a BIST run holds ``req_ready`` low.
 
-The clear pass after ``rst_n`` counts as reset for the request port only. A SETUP write during the clear pass is held with ``apb_pready`` low and performed once the pass has ended, and it is not refused.
+The clear pass after ``rst_n`` counts as reset for the request port only. A SETUP write during the clear pass is held with ``apb_pready`` low and performed once the pass has ended, and it is not refused. A BIST start during the clear pass is also accepted, and its run follows the pass, so ``req_ready`` first rises at the end of that run.
 
 An access in the first cycle after a reset ends is allowed. A request offered from the first ``clk`` edge after ``rst_n`` rises is taken once ``req_ready`` is high. An APB transfer may start at the first ``pclk`` edge after ``presetn`` rises.
 
@@ -292,7 +292,7 @@ Latency is counted in ``clk`` cycles from the edge that takes a request to the e
 
 An arrival that completes a barrier while its bank is walking an earlier completion waits for that walk (see Barriers). With ``rsp_ready`` and ``wake_ready`` held high and no traffic to other banks, its response is taken exactly 4 cycles after the last wake of that walk is taken, or 5 cycles after it when that walk wakes only its own completing arrival. The requests of the bank taken behind it follow in order.
 
-The request port accepts one request per cycle indefinitely while responses and wakes are taken as they come, for any mix of banks, including every request to one bank and back-to-back fetch-adds to one word. When ``rsp_ready`` or ``wake_ready`` is held low, or a bank stalls for a walk, ``req_ready`` eventually falls, and nothing is dropped. The port has one ready for all banks, so a request waiting for a stalled bank holds back requests to the other banks too. How many requests are taken before ``req_ready`` falls is not specified.
+The request port accepts one request per cycle indefinitely while responses and wakes are taken as they come, for any mix of banks, including every request to one bank and back-to-back fetch-adds to one word. Each SETUP takes the place of one request, so at full rate ``req_ready`` is low for one cycle per SETUP. When ``rsp_ready`` or ``wake_ready`` is held low, or a bank stalls for a walk, ``req_ready`` eventually falls, and nothing is dropped. The port has one ready for all banks, so a request waiting for a stalled bank holds back requests to the other banks too. How many requests are taken before ``req_ready`` falls is not specified.
 
 Memory test model
 -----------------
