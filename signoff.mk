@@ -25,7 +25,7 @@ signoff-scripts: signoff-top
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory scan-shift-bank scan-shift-top
 	$(MAKE) --no-print-directory bist-netlist GATES_TOP_NETLIST=build/saone_amo/6_final.odb GATES_BANK_NETLIST=$(BANK_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory bank-netlist flat-timing vt-share memory-pads read-paths check-floorplan-top-final
+	$(MAKE) --no-print-directory bank-netlist flat-timing vt-share memory-pads read-paths port-clocks check-floorplan-top-final
 
 # Collect the hand-off views of both levels
 handoff: bank
@@ -74,6 +74,25 @@ read-paths:
 	! $(READ_PATHS) READ_TEST_PATTERN='^(u_bist\.|u_alu\.result)' READ_REPORT=build/read_paths/selftest.rpt \
 	  sta -no_init -no_splash -exit tests/measure/read_paths.tcl > build/read_paths/selftest.log
 	@echo "read-paths: the result register taken as test logic failed, as it must"
+
+# Check the clock of every top port path in each mode
+# Each register behind a port must be on the clock that the port's delays name. The self-test adds delays
+# against clk to the ends of the pclk scan chain, and must fail.
+PORT_CLOCKS = PORT_NETLIST=build/signoff/saone_amo/layout/final.v PORT_BANK_LIB=build/amo_bank/abstract/amo_bank_slow.lib \
+  REPO_DIR=$(CURDIR)
+
+.PHONY: port-clocks
+port-clocks:
+	@mkdir -p build/port_clocks
+	@for mode in func bist shift; do \
+	  $(PORT_CLOCKS) PORT_MODE=$$mode sta -no_init -no_splash -exit tests/measure/port_clocks.tcl \
+	    > build/port_clocks/$$mode.log 2>&1; status=$$?; grep "^port_clocks" build/port_clocks/$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	@! $(PORT_CLOCKS) PORT_MODE=shift PORT_BREAK=1 sta -no_init -no_splash -exit tests/measure/port_clocks.tcl \
+	  > build/port_clocks/selftest.log 2>&1
+	@grep "^port_clocks" build/port_clocks/selftest.log
+	@echo "port-clocks: the pclk chain's ends timed against clk failed, as they must"
 
 # Place the top's memory pad markers
 # The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's

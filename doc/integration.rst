@@ -46,9 +46,9 @@ Every signal pin is on the south or north edge, inside the span of the spine, an
    * - test
      - ``scan_en``, ``scan_in[91:0]``, ``scan_out[91:0]``
      - north, middle
-     - 4 ns in ``shift``
+     - 100 ps, 4 ns in ``shift``
 
-Every port is registered inside the block. A budget is the share of the cycle that your logic and wiring outside may use, counted from the mean clock arrival at the block's port registers, in ``func`` and ``bist``. In ``shift`` every port has 4 ns. Every input has a minimum delay of 0, so the block's hold checks assume an input that changes right at the clock edge.
+Every port is registered inside the block. A budget is the share of the cycle that your logic and wiring outside may use, counted from the mean arrival of the port's clock at the block's port registers on that clock, in ``func`` and ``bist``. In ``shift`` every port has 4 ns. Every port is timed against ``clk``, except the APB ports and the ends of the ``pclk`` scan chain, ``scan_in[91]`` and ``scan_out[91]``, which are timed against ``pclk`` in every mode. Every input has a minimum delay of 0, so the block's hold checks assume an input that changes right at the clock edge.
 
 Clocks and resets
 -----------------
@@ -102,12 +102,12 @@ Modes and constraints
      - ``flow/constraints/saone_amo_shift.sdc``
      - held at 1
 
-The bank's own constraints are in ``flow/constraints/amo_bank.sdc``, which selects the mode from ``SIGNOFF_MODE``. Every timing exception in these files carries its reason. The reset pins are bounded by one period with no hold check. The crossings between ``clk`` and ``pclk`` are bounded by one period of the receiving clock with no hold check, because their data is held for two cycles before it is used. The scan ports have a zero outside budget against ``clk`` in ``func`` and ``bist``. The memories and the bank are derated by 10%, because the memories' Liberty has a typical view only. The files take ``at_mean_arrival`` from the SDC procedures that come with the sign-off command, so a timing session that reads them needs the sign-off installation.
+The bank's own constraints are in ``flow/constraints/amo_bank.sdc``, which selects the mode from ``SIGNOFF_MODE``. Every timing exception in these files carries its reason. The reset pins are bounded by one period with no hold check. The crossings between ``clk`` and ``pclk`` are bounded by one period of the receiving clock with no hold check, because their data is held for two cycles before it is used. The scan ports have an outside budget of 100 ps in ``func`` and ``bist``, against the clock of their chain. The memories and the bank are derated by 10%, because the memories' Liberty has a typical view only. The files take ``at_mean_arrival`` from the SDC procedures that come with the sign-off command, so a timing session that reads them needs the sign-off installation.
 
 Scan
 ----
 
-``scan_in`` and ``scan_out`` carry 92 chains. Bits 0 to 63 are the banks' chains, 16 for each bank in bank order, of 217 or 218 flops each, wired straight from the bank's pins to the top-level pins. Bits 64 to 91 are the spine's 28 chains, about 266 flops each on ``clk`` and one of 81 flops on ``pclk``. No chain mixes levels or clocks, and none is longer than 300 flops. Hold ``scan_en`` low in functional use. To shift, raise ``scan_en`` and drive both clocks in phase at 100 MHz. Every clock gate passes the clock while ``scan_en`` is high. The synchronizer flops are in no chain.
+``scan_in`` and ``scan_out`` carry 92 chains. Bits 0 to 63 are the banks' chains, 16 for each bank in bank order, of 217 or 218 flops each, wired straight from the bank's pins to the top-level pins. Bits 64 to 91 are the spine's 28 chains, about 266 flops each on ``clk`` and one of 81 flops on ``pclk``. No chain mixes levels or clocks, and none is longer than 300 flops. ``scan_in[91]`` and ``scan_out[91]``, the ends of the ``pclk`` chain, are timed against ``pclk``, with hold checked, and the other scan ports against ``clk``. Hold ``scan_en`` low in functional use. To shift, raise ``scan_en`` and drive both clocks in phase at 100 MHz. Every clock gate passes the clock while ``scan_en`` is high. The synchronizer flops are in no chain.
 
 Hand-off views
 --------------

@@ -90,16 +90,6 @@ scheme = "static"
 from = ["u_bank*.rsp_data[99]", "u_bank*.rsp_data[100]", "u_bank*.rsp_data[101]", "u_bank*.rsp_data[102]", "u_bank*.rsp_data[103]"]
 reason = "tied low inside every bank (TIELOx1), because the status codes end at 0x05"
 
-# The pclk scan chain's end
-[[crossing]]
-scheme = "other"
-from = ["u_apb_slave.apb_prdata[0]"]
-to = ["scan_out"]
-reason = "scan_out[91] ends the chain of pclk flops, whose last is apb_prdata[0]. Outside shift scan_en is low and nothing samples the scan outputs, and in shift both clocks are driven in phase"
-
-# Scan ports outside shift
-# scan_en is held low in func and bist, so the chain ends carry no data there. They get a small outside
-# budget against clk, which keeps every path constrained.
 # South station clocked early
 # The pass-through inputs have a minimum delay of 0 against the mean arrival. The station's flops are clocked
 # about 150 ps before the other registers at the slow corner, which meets their hold without delay chains and
@@ -108,6 +98,10 @@ reason = "scan_out[91] ends the chain of pclk flops, whose last is apb_prdata[0]
 name = ["u_passthrough_south.*"]
 reason = "useful skew for the pass-through inputs, set by SOUTH_STATION_CLOCK_EARLY in the top's clock tree stage"
 
+# Scan ports outside shift
+# scan_en is held low in func and bist, so the chain ends carry no data there. They get a small outside
+# budget, which keeps every path constrained, against the clock of the flop behind them: pclk for chain 91,
+# clk for the others.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "bist"]

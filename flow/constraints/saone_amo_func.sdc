@@ -69,12 +69,24 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
-# They carry no functional data while scan_en is low, so they get a small outside budget of 100 ps against clk,
-# which keeps every path constrained without letting the chains bind here. shift times them at their own budget.
-set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# They carry no functional data while scan_en is low, so they get a small outside budget of 100 ps, which keeps
+# every path constrained without letting the chains bind here. shift times them at their own budget. Each end is
+# timed against the clock of the flop behind it: chain 91, the spine's pclk chain, against pclk, the others
+# against clk.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 91} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 100 [get_ports $clk_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$outside -max 100 [get_ports $clk_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
+set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[91]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[91]}]
+set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[91]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[91]}]
 
 # Resets
 # Both resets assert asynchronously and are released through the two-flop synchronizers in amo_reset_sync, in

@@ -40,18 +40,30 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */amo_bank]
 source /opt/signoff/sdc.tcl
 
 # Core clock ports, scan included
+# Each scan end is timed against the clock of the flop behind it: chain 91, the spine's pclk chain, with the APB
+# ports against pclk, the others against clk.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 91} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
 set outside [at_mean_arrival clk]
-set clk_inputs [get_ports {req_valid req_data[*] rsp_ready wake_ready hif_s_data[*] hif_s_side[*] scan_in[*]}]
-set clk_outputs [get_ports {req_ready rsp_valid rsp_data[*] wake_valid wake_data[*] hif_n_data[*] hif_n_side[*] scan_out[*]}]
+set clk_inputs [get_ports {req_valid req_data[*] rsp_ready wake_ready hif_s_data[*] hif_s_side[*]}]
+set clk_outputs [get_ports {req_ready rsp_valid rsp_data[*] wake_valid wake_data[*] hif_n_data[*] hif_n_side[*]}]
 set_input_delay {*}$outside -max 4000 $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs
 set_output_delay {*}$outside -max 4000 $clk_outputs
 set_output_delay {*}$outside -min 0 $clk_outputs
+set_input_delay {*}$outside -max 4000 [get_ports $clk_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$outside -max 4000 [get_ports $clk_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
 
-# APB
+# APB and the pclk scan chain's ends
 set apb_outside [at_mean_arrival pclk]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[91]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[91]}]
 set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
@@ -68,10 +80,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # Clock domain crossings
-# No chain passes from one clock to the other, so the paths between clk and pclk are the functional crossings
-# and the pclk chain's ends at scan_in and scan_out. While shifting, the scan flops take SI and the synchronizer
-# flops hold nothing of use, and the two trees differ by about 340 ps. Each crossing is bounded by one shift
-# period and has no hold check.
+# No chain passes from one clock to the other, and each chain's ends are timed against its own clock, so the
+# paths between clk and pclk are the functional crossings through amo_sync. While shifting, the scan flops take SI
+# and the synchronizer flops hold nothing of use. Each crossing is bounded by one shift period and has no hold
+# check.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
