@@ -94,6 +94,25 @@ port-clocks:
 	@grep "^port_clocks" build/port_clocks/selftest.log
 	@echo "port-clocks: the pclk chain's ends timed against clk failed, as they must"
 
+# Report the shift paths at the ends of the pclk scan chain at SS and FF, with the shift constraints and in
+# their earlier form, where the two ports were timed against clk; for the run record, not a check
+CHAIN_END = CHAIN_NETLIST=build/signoff/saone_amo/layout/final.v REPO_DIR=$(CURDIR)
+
+.PHONY: chain-end-hold
+chain-end-hold:
+	@mkdir -p build/chain_end_hold
+	@for corner in SS FF; do \
+	  lib=build/amo_bank/abstract/amo_bank_$$( [ $$corner = SS ] && echo slow || echo fast ).lib; \
+	  for earlier in 1 0; do \
+	    name=$${corner}_$$( [ $$earlier = 1 ] && echo earlier || echo now ); \
+	    $(CHAIN_END) CHAIN_SPEF=build/signoff/saone_amo/parasitics/$$corner.spef CHAIN_BANK_LIB=$$lib \
+	      CHAIN_CORNER=$$corner CHAIN_EARLIER=$$earlier CHAIN_REPORT=build/chain_end_hold/$$name.rpt \
+	      sta -no_init -no_splash -exit tests/measure/chain_end_hold.tcl > build/chain_end_hold/$$name.log 2>&1 \
+	      || { tail -5 build/chain_end_hold/$$name.log; exit 1; }; \
+	    grep "^chain_end_hold" build/chain_end_hold/$$name.log; \
+	  done; \
+	done
+
 # Place the top's memory pad markers
 # The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's
 # memory grid on the memories' M4 supply pins read as M4 width and spacing markers. Every such marker must lie
