@@ -74,7 +74,7 @@ Clocks and resets
 Pass-through bus
 ----------------
 
-``hif_n_data`` and ``hif_n_side`` repeat ``hif_s_data`` and ``hif_s_side`` two ``clk`` cycles later, through one station of flops at each edge. The bus has no valid, no reset and no flow control, so its outputs are unknown until two clock edges after power-up. Bits 0 to 271 of the data sit at the west end of both edges and the remaining data bits and the sideband at the east end. Each bit leaves at the same x at which it enters, to within 0.5 um, so your bus can run straight through the die.
+``hif_n_data`` and ``hif_n_side`` repeat ``hif_s_data`` and ``hif_s_side`` two ``clk`` cycles later, through one station of flops at each edge. The bus has no valid, no reset and no flow control, so its outputs are unknown until two clock edges after power-up. Bits 0 to 271 of the data sit at the west end of both edges and leave at the same x at which they enter. The remaining data bits and the sideband sit at the east end, eight pin slots further east on the north edge than on the south, so in the current layout each of them leaves 0.396 to 0.756 um east of where it enters. Your bus can therefore run straight through the die, with a jog of less than 0.8 um at the east end.
 
 Power
 -----

@@ -575,7 +575,7 @@ The first placement sized the spine for 854 pins on each edge, which gave a 53.6
      - R180
      - north-east
 
-Every bank's pin edge faces the spine, and every bank's macro row lies along the die's south or north edge. The rows in the channels are cut back to the spine, so the channels carry only wires. The request and response pins are in the middle of the south edge with ``clk`` between them, and the wake, APB and scan pins are on the north edge. The pass-through bits fill both ends of each edge, and each bit leaves at the same x at which it enters, to within 0.5 um. The broadcast register and the two merge registers are placed as a block at the die centre, where all four banks' request, response and wake pins meet, and the station flops are placed under their pins. The top routes on M1 to M7, and M8 and M9 carry only power.
+Every bank's pin edge faces the spine, and every bank's macro row lies along the die's south or north edge. The rows in the channels are cut back to the spine, so the channels carry only wires. The request and response pins are in the middle of the south edge with ``clk`` between them, and the wake, APB and scan pins are on the north edge. The pass-through bits fill both ends of each edge. Bits 0 to 271 leave at the same x at which they enter. The north edge's middle holds 318 pins and the south edge's 310, so ``hif_*_data[272:511]`` and ``hif_*_side`` leave eight pin slots, 0.396 to 0.756 um, east of where they enter. The broadcast register and the two merge registers are placed as a block at the die centre, where all four banks' request, response and wake pins meet, and the station flops are placed under their pins. The top routes on M1 to M7, and M8 and M9 carry only power.
 
 Clocking
 --------
