@@ -52,6 +52,7 @@ if {$break_ports} {
 }
 set misses 0
 set ports 0
+set untimed 0
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set name [get_full_name $port]
   if {$name in $reset_ports} continue
@@ -60,7 +61,10 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   } else {
     set ends [find_timing_paths -to $port -path_delay min_max -group_path_count 100000 -endpoint_path_count 1]
   }
-  if {![llength $ends]} continue
+  if {![llength $ends]} {
+    incr untimed
+    continue
+  }
   incr ports
   set pairs {}
   foreach path_end $ends {
@@ -74,7 +78,8 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     incr misses
   }
 }
-puts [format "port_clocks: %s, %d ports timed, %d port and clock pairs across clocks" $mode $ports $misses]
+puts [format "port_clocks: %s, %d ports timed, %d without a timed path, %d port and clock pairs across clocks" \
+  $mode $ports $untimed $misses]
 if {!$ports} {
   puts "port_clocks: $mode times no port"
 }
