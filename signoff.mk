@@ -113,6 +113,21 @@ chain-end-hold:
 	  done; \
 	done
 
+# The same paths on the top's global-routed database with wires estimated from placement, before it is routed
+.PHONY: chain-end-early
+chain-end-early:
+	@mkdir -p build/chain_end_hold
+	@for corner in slow fast; do \
+	  for earlier in 1 0; do \
+	    name=early_$${corner}_$$( [ $$earlier = 1 ] && echo earlier || echo now ); \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/measure/chain_end_early.tcl RUN_LOG_NAME_STEM=chain_end_$$name \
+	      TOP_BUILD=$(abspath $(TOP_BUILD)) REPO_DIR=$(CURDIR) CHAIN_CORNER=$$corner CHAIN_EARLIER=$$earlier \
+	      CHAIN_REPORT=$(CURDIR)/build/chain_end_hold/$$name.rpt > build/chain_end_hold/$$name.log 2>&1 \
+	      || { tail -5 build/chain_end_hold/$$name.log; exit 1; }; \
+	    grep "^chain_end_hold" build/chain_end_hold/$$name.log; \
+	  done; \
+	done
+
 # Place the top's memory pad markers
 # The top's DRC reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's
 # memory grid on the memories' M4 supply pins read as M4 width and spacing markers. Every such marker must lie

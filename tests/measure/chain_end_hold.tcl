@@ -34,53 +34,7 @@ link_design saone_amo
 read_spef $::env(CHAIN_SPEF)
 set ::clock_tree_built 1
 
-# Read the shift constraints, or their earlier form
-set handle [open $::env(REPO_DIR)/flow/constraints/saone_amo_shift.sdc]
-set text [read $handle]
-close $handle
-if {$earlier} {
-  set edits {
-    {hif_s_side[*]} {hif_s_side[*] scan_in[91]}
-    {hif_n_side[*]} {hif_n_side[*] scan_out[91]}
-    { apb_pwdata[*] scan_in[91]} { apb_pwdata[*]}
-    { apb_pslverr scan_out[91]} { apb_pslverr}
-    {set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]} {}
-    {set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]} {}
-  }
-  foreach {from to} $edits {
-    if {[string first $from $text] < 0} {
-      puts "chain_end_hold: the shift constraints no longer hold '$from'"
-      exit 1
-    }
-    set text [string map [list $from $to] $text]
-  }
-}
-set sdc [file join [file dirname $::env(CHAIN_REPORT)] [expr {$earlier ? "shift_earlier.sdc" : "shift.sdc"}]]
-set handle [open $sdc w]
-puts -nonewline $handle $text
-close $handle
-read_sdc $sdc
-
-set report $::env(CHAIN_REPORT)
-set form [expr {$earlier ? "ports against clk, no hold exception between the clocks" : "the shift constraints"}]
-set handle [open $report w]
-puts $handle "shift at $corner, $form"
-close $handle
-foreach delay {min max} {
-  report_checks -path_delay $delay -to [get_ports {scan_out[91]}] -format full_clock_expanded -fields {slew cap} \
-    -digits 1 >> $report
-  report_checks -path_delay $delay -from [get_ports {scan_in[91]}] -format full_clock_expanded -fields {slew cap} \
-    -digits 1 >> $report
-}
-foreach {delay side} {min to max to min from max from} {
-  set port [expr {$side eq "to" ? "scan_out\[91\]" : "scan_in\[91\]"}]
-  set ends [find_timing_paths -path_delay $delay -$side [get_ports $port]]
-  if {![llength $ends]} {
-    puts "chain_end_hold: $corner [expr {$delay eq "min" ? "hold" : "setup"}] $side $port: no path"
-    continue
-  }
-  set end [lindex $ends 0]
-  puts [format "chain_end_hold: %s %s %s %s: slack %.1f ps, %s to %s" $corner \
-    [expr {$delay eq "min" ? "hold" : "setup"}] $side $port [get_property $end slack] \
-    [get_name [get_property $end startpoint_clock]] [get_name [get_property $end endpoint_clock]]]
-}
+# Read the shift constraints, or their earlier form, and report
+source $::env(REPO_DIR)/tests/measure/chain_end_common.tcl
+read_sdc [chain_end_constraints $earlier $::env(CHAIN_REPORT)]
+chain_end_report $corner $earlier $::env(CHAIN_REPORT)

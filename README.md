@@ -67,6 +67,7 @@ You need the tools of an ASAP7 OpenROAD flow: OpenROAD-flow-scripts (`FLOW_HOME`
 | `make bank` | the bank through clock tree, routing, fill, GDS and its LEF and Liberty views |
 | `make signoff` | both levels to GDS, the `signoff` command on each, then the project's own scripts (four-state check, scan shift of the bank and of the assembled top, netlist BIST, the bank bench on the bank's final netlist, flat timing with the bank interface clocks and the clock pin slew at SS and FF, SLVT share, memory pad markers, memory read paths, the clock of every top port path in each mode, floorplan check of the routed top) |
 | `make chain-end-hold` | the shift paths at the ends of the `pclk` scan chain at SS and FF on the signed-off top, with the shift constraints and in their earlier form, for the run record |
+| `make chain-end-early` | the same paths on the top's global-routed database, with wires estimated from placement, before the top is routed in detail |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff/` |
 | `make model` | the Murphi models of the bank's messages and pipeline (outside CI) |
 | `tests/xcheck/run.sh` | the four-state reset check in Icarus |
