@@ -55,4 +55,4 @@ On 8 threads, the bank's detailed route took 1,125 s and its ECO 377 s. The top'
 What went unchecked
 -------------------
 
-The command's drc sampled 106 of the top's 529 windows and 36 of the bank's 99 in this run. ``runs/drc_windows_top.txt`` lists the windows that all the draws on this layout together have checked. The rebuild ran at 8 threads on this machine only.
+The command's drc sampled 106 of the top's 529 windows and 36 of the bank's 99 in this run. ``runs/drc_windows_top.txt`` (``runs/drc_windows_top_10.txt`` since run saone_amo_11) lists the windows that all the draws on this layout together have checked. The rebuild ran at 8 threads on this machine only.

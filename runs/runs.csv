@@ -84,3 +84,8 @@ clean_rebuild_14,top,signoff,18.0,0,6.4,0,672,4491,76593b8,2026-12-27,same run; 
 signoff_15_drc_draws,top,drc,,,,,,,8bf5ed3,2026-12-27,23 more draws on the GDS of saone_amo_10 (seeds 35 42 50 61 26 63 47 37 45 53 44 66 13 52 27 30 15 49 18 38 22 25 41); 438 to 1206 markers of the memory pad rules only all inside memories; 476 of 529 windows
 signoff_16_drc_draws,top,drc,,,,,,,f28557e,2026-12-27,default draw again with version 1.6d (668 and 4 markers as before) and 30 more draws on the GDS of saone_amo_10 (seeds 8 10 12 14 16 17 20 21 24 28 31 33 40 43 48 51 54 56 57 64 and new seeds 67 to 76); 166 to 1080 markers of the memory pad rules only all inside memories; 512 of 529 windows
 signoff_17_drc_draws,top,drc,,,,,,,354ac42,2026-12-27,default draw again with version 1.6d (668 and 4 markers as before) and 28 more draws on the GDS of saone_amo_10 (new seeds 77 to 88 and 93 to 108); 304 to 1222 markers of the memory pad rules only all inside memories; 523 of 529 windows
+saone_amo_11_chain_ends,bank,signoff,3.8,,6.4,,0,,c484315,2026-12-27,make signoff THREADS=8 from an empty build; bank rebuilt to the layout of amo_bank_06; SIGNOFF PASS 28 passed
+saone_amo_11_chain_ends,top,place,54.7,0.0,,,,,c484315,2026-12-27,func and bist; scan_in[91] and scan_out[91] timed against pclk; port-clocks passes on the placed netlist in every mode
+saone_amo_11_chain_ends,top,repair,14.7,0.0,15.6,,,,c484315,2026-12-27,slow corner; fast hold 10.0; 827 cells added
+saone_amo_11_chain_ends,top,grt,10.7,0.0,-0.5,0,,,c484315,2026-12-27,slow corner; fast hold 3.4; the hold miss is scan_in[75] to a clk chain's first flop in func; 383 cells added
+saone_amo_11_chain_ends,top,chain-end-early,,,149.2,,,,7840675,2026-12-27,shift hold at scan_out[91] on the global-routed top with estimated wires: SS +149.2 and FF +64.8 against pclk; -132.2 and -79.7 against clk without the hold exception

@@ -92,7 +92,7 @@ The top clock pin figures at the slow and fast corners were read with the same t
 DRC draws
 ---------
 
-The full reroute changed the top's wires everywhere, so the drc draws of runs signoff_12 to signoff_14 apply to the layout of run saone_amo_09 only. A draw's windows depend only on its seed (the default, ``--seed 4`` and ``--seed 5`` drew the same windows on both layouts), so the seeds were run again in the order in which their windows had added most to the earlier draws. Each failed on the two memory pad rules only, and ``make memory-pads`` placed every marker inside a memory. The windows are listed in ``runs/drc_windows_top.txt``, and those of the earlier layout in ``runs/drc_windows_top_09.txt``.
+The full reroute changed the top's wires everywhere, so the drc draws of runs signoff_12 to signoff_14 apply to the layout of run saone_amo_09 only. A draw's windows depend only on its seed (the default, ``--seed 4`` and ``--seed 5`` drew the same windows on both layouts), so the seeds were run again in the order in which their windows had added most to the earlier draws. Each failed on the two memory pad rules only, and ``make memory-pads`` placed every marker inside a memory. The windows are listed in ``runs/drc_windows_top.txt`` (``runs/drc_windows_top_10.txt`` since run saone_amo_11), and those of the earlier layout in ``runs/drc_windows_top_09.txt``.
 
 .. list-table::
    :header-rows: 1

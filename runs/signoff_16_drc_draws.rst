@@ -16,7 +16,7 @@ The default draw gave the same markers as in every earlier run, all inside a mem
 Results
 -------
 
-Every draw failed on the two memory pad rules only, and ``make memory-pads`` placed every marker inside a memory. No other rule of the deck failed in any window. The rows are in the order in which the draws were added to ``runs/drc_windows_top.txt``.
+Every draw failed on the two memory pad rules only, and ``make memory-pads`` placed every marker inside a memory. No other rule of the deck failed in any window. The rows are in the order in which the draws were added to ``runs/drc_windows_top.txt`` (``runs/drc_windows_top_10.txt`` since run saone_amo_11).
 
 ========  ======  ======  ===============  =======  ==============
 draw      M4.W.3  M4.S.2  inside a memory  outside  windows so far
