@@ -89,3 +89,5 @@ saone_amo_11_chain_ends,top,place,54.7,0.0,,,,,c484315,2026-12-27,func and bist;
 saone_amo_11_chain_ends,top,repair,14.7,0.0,15.6,,,,c484315,2026-12-27,slow corner; fast hold 10.0; 827 cells added
 saone_amo_11_chain_ends,top,grt,10.7,0.0,-0.5,0,,,c484315,2026-12-27,slow corner; fast hold 3.4; the hold miss is scan_in[75] to a clk chain's first flop in func; 383 cells added
 saone_amo_11_chain_ends,top,chain-end-early,,,149.2,,,,7840675,2026-12-27,shift hold at scan_out[91] on the global-routed top with estimated wires: SS +149.2 and FF +64.8 against pclk; -132.2 and -79.7 against clk without the hold exception
+saone_amo_11_chain_ends,top,route,15.6,,17.7,,0,,c484315,2026-12-27,slow corner on the ECO stage's extraction before its repairs; fast hold 5.8; 5 pins over the slew limit (334.1 ps); detailed route 9026 s at 8 threads
+saone_amo_11_chain_ends,top,chain-end-routed,,,145.2,,,,7840675,2026-12-27,shift hold at scan_out[91] on the routed top before the ECO stage: SS +145.2 and FF +63.2 against pclk; -107.4 and -67.6 against clk without the hold exception; scan_in[91] +39.3 and +11.6

@@ -78,6 +78,37 @@ Against ``pclk`` the same arrival is checked against the reference ``pclk`` regi
    port_clocks: func, 1687 ports timed, 25 without a timed path, 2 port and clock pairs across clocks
    port_clocks: FAIL
 
+On the routed top, before its ECO stage
+---------------------------------------
+
+The same script as ``make chain-end-hold`` (``tests/measure/chain_end_hold.tcl``) was run by hand on the netlist written from the top's routed database (stage ``5_2_route``, ``write_verilog``) with the ECO stage's own extraction of it (``build/saone_amo/5_3_eco_before.spef``), at SS and FF, each form in an sta session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift path
+     - earlier form, SS
+     - earlier form, FF
+     - now, SS
+     - now, FF
+   * - hold, ``u_apb_slave.apb_prdata[0]`` to ``scan_out[91]``
+     - -107.4 ps (``pclk`` to ``clk``)
+     - -67.6 ps
+     - +145.2 ps (``pclk`` to ``pclk``)
+     - +63.2 ps
+   * - hold, ``scan_in[91]`` to the chain's first flop
+     - +292.0 ps (``clk`` to ``pclk``)
+     - +142.4 ps
+     - +39.3 ps (``pclk`` to ``pclk``)
+     - +11.6 ps
+   * - setup, either end
+     - at least +5,493 ps
+     - at least +5,744 ps
+     - at least +5,793 ps
+     - at least +5,888 ps
+
+On the routed wires the reference ``clk`` register is ``u_wake_egress.skid_valid`` at 334.4 ps, and the chain's last flop, clocked at 81.7 ps, changes the port at 235.0 ps. The ECO stage routes every net again, so these figures will move by some picoseconds on the final layout.
+
 The new layout so far
 ---------------------
 
@@ -85,7 +116,7 @@ The new layout so far
 
    SIGNOFF PASS amo_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The top was then built by ``make top THREADS=8`` while the bank's sign-off run ended, and stands at detailed routing::
+The top was then built by ``make top THREADS=8`` while the bank's sign-off run ended, and reached the ECO stage::
 
    saone_amo: spine 22585 cells besides 4 banks
    saone_amo: func wns 54.7 ps
@@ -99,14 +130,19 @@ The top was then built by ``make top THREADS=8`` while the bank's sign-off run e
    saone_amo: grt slow wns 10.7 ps, worst hold -0.5 ps
    saone_amo: grt fast wns 265.3 ps, worst hold 3.4 ps
 
-Global routing ended with no overflow. Its one hold miss, -0.5 ps at SS in func, runs from ``scan_in[75]`` to the first flop of a ``clk`` chain, and the ECO stage repairs hold to 10 ps on the routed wires.
+Global routing ended with no overflow. Its one hold miss, -0.5 ps at SS in func, runs from ``scan_in[75]`` to the first flop of a ``clk`` chain. Detailed routing ended with no violation after 9,026 s, and the ECO stage, timing the routed top on its own extraction, began from::
+
+   eco: before, slow wns 15.6 ps, worst hold 17.7 ps
+   eco: before, fast wns 263.1 ps, worst hold 5.8 ps
+
+with five pins over the 320 ps slew limit (worst 334.1 ps at ``output6958/A``). It buffered 70 routed nets near the slew limit, split the same three spine clock leaves and one delay net as in run saone_amo_10, added or resized 119 cells in its repairs, and was routing all 28,438 nets again when this record was written.
 
 Stage times
 -----------
 
-On this machine the bank's detailed route took 2,571 s at 8 threads for the same 57 iterations that took 1,125 s in run clean_rebuild_14, and the top's clock tree 750 s against 405 s. At that pace the top's detailed route and ECO stage need about 2.4 and 2.9 hours.
+On this machine the bank's detailed route took 2,571 s at 8 threads for the same 57 iterations that took 1,125 s in run clean_rebuild_14, the top's clock tree 750 s against 405 s, and the top's detailed route 9,026 s against 3,746 s. At that pace the ECO stage, which took 4,592 s in run clean_rebuild_14, needs about three hours.
 
 What went unchecked
 -------------------
 
-Nothing of the new top layout past global routing has been checked: its detailed route and ECO stage, its sign-off run in every mode, the project's scripts on it (``make port-clocks`` and ``make chain-end-hold`` among them), the drc draws, and a new try of the two ``tool:`` rows, which needs the new top GDS. The figures above are estimates from placement-based wires.
+Nothing of the new top layout past detailed routing has been checked: its ECO stage, its sign-off run in every mode, the project's scripts on it (``make port-clocks`` and ``make chain-end-hold`` among them), the drc draws, and a new try of the two ``tool:`` rows, which needs the new top GDS. The figures above come from placement-based wires and from the routed wires before the ECO stage, not from the final layout.

@@ -12,7 +12,7 @@ The design is not signed off. The bank partition `amo_bank` passes the full `sig
 
 The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage gives the clock leaves with a slow edge at the slow corner a second buffer, buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_10 passes 28 checks, setup (+18.0 ps at SS), hold (+6.4 ps), port skew (38.0 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, with the clock pin slew of both levels at the slow and fast corners, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
 
-That layout was built with constraints that timed the ends of the `pclk` scan chain, `scan_in[91]` and `scan_out[91]`, against `clk`, so that the hold exception between the two clocks removed the shift hold check of `scan_out[91]` in every mode. The constraints now time both ports against `pclk` in every mode (commit acd9147), and `make port-clocks` checks that every port is timed against the clock of the registers behind it. The flow reads these constraints, so the top is being laid out again (run saone_amo_11). That layout is routed globally with no overflow; on it, with wires estimated from placement, `scan_out[91]` meets shift hold by 149.2 ps at SS and 64.8 ps at FF against `pclk`, and would miss it by 132.2 ps and 79.7 ps against `clk`. Its detailed route, ECO stage, sign-off run and scripts have not run yet, so the top's figures below are those of run saone_amo_10.
+That layout was built with constraints that timed the ends of the `pclk` scan chain, `scan_in[91]` and `scan_out[91]`, against `clk`, so that the hold exception between the two clocks removed the shift hold check of `scan_out[91]` in every mode. The constraints now time both ports against `pclk` in every mode (commit acd9147), and `make port-clocks` checks that every port is timed against the clock of the registers behind it. The flow reads these constraints, so the top is being laid out again (run saone_amo_11). That layout is routed in detail with no violation; on its extracted wires before the ECO stage, `scan_out[91]` meets shift hold by 145.2 ps at SS and 63.2 ps at FF against `pclk`, and would miss it by 107.4 ps and 67.6 ps against `clk`. Its ECO stage, sign-off run and scripts have not finished, so the top's figures below are those of run saone_amo_10.
 
 The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the via pads of the bank's memory grid on the memories' M4 supply pins read as width and spacing markers there (166 to 1,222, by the draw of windows, 672 in the default draw). That is a fault of the command, seen in every run with its version 1.6d (last tried in run signoff_17), one of them with the memories' LEF named in the top's configuration. `signoff/pending` lists it in two rows with a `tool:` reason, and `make memory-pads` stands in by placing every such marker inside a memory.
 
@@ -23,7 +23,7 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 | bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | clean_rebuild_14 | 76593b8 |
 | top sign-off | SIGNOFF PASS | OPEN: 28 passed; drc open on a fault of the command (`tool:` rows) | clean_rebuild_14 | 76593b8 |
 | top setup and hold, every mode | no negative slack | setup +18.0 ps at SS, hold +28.5 ps at SS and +6.4 ps at FF | saone_amo_10 | bcc2ce6 |
-| shift hold at the ends of the `pclk` chain | no negative slack | `scan_out[91]` +149.2 ps at SS and +64.8 ps at FF, `scan_in[91]` +41.6 ps and +12.8 ps, on the global-routed new layout with estimated wires | saone_amo_11 | 7840675 |
+| shift hold at the ends of the `pclk` chain | no negative slack | `scan_out[91]` +145.2 ps at SS and +63.2 ps at FF, `scan_in[91]` +39.3 ps and +11.6 ps, on the new layout's routed wires before its ECO stage | saone_amo_11 | 7840675 |
 | top slew, capacitance, fanout | Liberty limits | no pin over, worst slew 285.8 ps of 320 at SS | saone_amo_10 | bcc2ce6 |
 | flat timing across both levels | no negative slack | setup +3.8 ps at SS, hold +6.4 ps at FF | flat-timing | bcc2ce6 |
 | static IR drop | 0.5% bank, 2.5% top | bank 0.43%; top 2.40% VDD, 1.58% VSS | amo_bank_06, saone_amo_10 | 6c55bed, bcc2ce6 |
@@ -54,7 +54,7 @@ Known weaknesses:
 - Six mutant draws at each level (the default and `--seed 1` to `5`, run signoff_11) leave 13 survivors, and every draw meets both bars (top at least 26 of 30 and 19 of 20, bank at least 28 of 30 and 19 of 20). None of them was shown equivalent by a formal tool. One is the core reset synchronizer's output flop without its asynchronous reset, which the specification's tolerance of four `clk` edges allows. One, the ingress skid buffer's clock gate on an inverted clock, shows only when `req_data` changes later than its 400 ps input budget allows. The other eleven were reasoned cycle by cycle and run in lock step against the original on every run of their level's bench, and change nothing at the ports or only `rsp_data` while `rsp_valid` is low: a queue count bit in two forms, two memory read enables, two terms of the BIST drain check that other terms cover, a memory write clock, and four bank reset terms that the clear pass overrides.
 - The margins are thin: bank setup +3.8 ps and hold +6.4 ps, top hold +6.4 ps at FF (a shift link between two spine flops), IR drop 2.40% of 2.5% on VDD, and a bank memory's clock pin slew of 56.8 ps of 60 at SS. The top's full reroute in its ECO stage has moved setup by up to 12 ps and a data pin's slew by 35 ps, which the stage's margins of 20 ps and 50 ps cover. A rebuild at 8 threads gave the same layouts up to run saone_amo_10, but another thread count or machine can move them.
 - Memory timing and power rest on the fakeregfiles' typical-only Liberty, so they are estimates.
-- The top layout of run saone_amo_10, which the top's figures above come from, was built with the earlier constraints of the `pclk` chain's ends. The layout from the current constraints (run saone_amo_11) has not been routed in detail, and its sign-off run, scripts and drc draws have not run.
+- The top layout of run saone_amo_10, which the top's figures above come from, was built with the earlier constraints of the `pclk` chain's ends. The layout from the current constraints (run saone_amo_11) has not been through its ECO stage, and its sign-off run, scripts and drc draws have not run.
 - The command's drc checks a large die on a sample of its 10 um windows, and the windows of a draw depend only on its seed. On the top's layout of run saone_amo_10 (`make drc-windows`) the default draw and 91 others (runs saone_amo_10 and signoff_15 to signoff_17) have checked 523 of its 529 windows, 19 more than the 64 draws on the layout of run saone_amo_09. Every draw on either layout failed only on the two memory pad rules. The bank's 19 draws have checked 78 of its 99 windows, and the top's draws on that layout, which hold the same bank GDS, reach every part of the other 21 in some placement, except for the two M4 rules that the top's drc misreads inside the memories. The top's own shapes in its 6 undrawn windows on that layout, all over a bank and without a logic cell of the top, have not been checked for DRC.
 - The Murphi pipeline model runs at three sizes, each within five minutes. Only the largest follows a skip pointer and compares two words at the queue head, and it issues fetch-add and arrivals only. Swap, compare-swap and setup, and answers held in the spine's buffer, are checked with one word, one waiter entry and targets up to 2, the held answers with four response credits.
 
