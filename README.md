@@ -8,7 +8,7 @@ The routed top level (run saone_amo_10, commit bcc2ce6, after the ECO stage): th
 
 ## Status
 
-The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, last in run clean_rebuild_14 on the layout of amo_bank_06). The RTL is frozen at commit 286ddfb.
+The design is not signed off. The bank partition `amo_bank` passes the full `signoff` run (SIGNOFF PASS, last in run saone_amo_11, which rebuilt the layout of amo_bank_06 from an empty build folder). The RTL is frozen at commit 286ddfb.
 
 The top level is routed to GDS, with its clock tree balanced against the bank's own views, the south pass-through station clocked early and the north one at the mean, and a mesh of M8 and M9 straps fed under the bump pads. Its scripted ECO stage gives the clock leaves with a slow edge at the slow corner a second buffer, buffers the long routed nets near the slew limit, repairs and routes the top again. The full `signoff` run on the layout of run saone_amo_10 passes 28 checks, setup (+18.0 ps at SS), hold (+6.4 ps), port skew (38.0 ps) and electrical included, and leaves only drc open. On that layout flat timing across both levels, with the clock pin slew of both levels at the slow and fast corners, the netlist BIST of the assembled routed netlists, the scan shift through all 92 chains and every other script pass.
 
@@ -20,7 +20,7 @@ The top's drc reads the kit's memories inside the bank's GDS as empty cells, so 
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | clean_rebuild_14 | 76593b8 |
+| bank sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +3.8 ps at SS, hold +6.4 ps at FF | saone_amo_11 | c484315 |
 | top sign-off | SIGNOFF PASS | OPEN: 28 passed; drc open on a fault of the command (`tool:` rows) | clean_rebuild_14 | 76593b8 |
 | top setup and hold, every mode | no negative slack | setup +18.0 ps at SS, hold +28.5 ps at SS and +6.4 ps at FF | saone_amo_10 | bcc2ce6 |
 | shift hold at the ends of the `pclk` chain | no negative slack | `scan_out[91]` +145.2 ps at SS and +63.2 ps at FF, `scan_in[91]` +39.3 ps and +11.6 ps, on the new layout's routed wires before its ECO stage | saone_amo_11 | 7840675 |
