@@ -116,7 +116,7 @@ The new layout so far
 
    SIGNOFF PASS amo_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The top was then built by ``make top THREADS=8`` while the bank's sign-off run ended, and reached the ECO stage::
+Once the bank's views were written, the ``make signoff`` process was stopped while its bank sign-off run went on, and ``make top THREADS=8`` started the top beside it, to save the sign-off run's 15 minutes. The top reached the ECO stage::
 
    saone_amo: spine 22585 cells besides 4 banks
    saone_amo: func wns 54.7 ps
@@ -140,7 +140,7 @@ with five pins over the 320 ps slew limit (worst 334.1 ps at ``output6958/A``). 
 Stage times
 -----------
 
-On this machine the bank's detailed route took 2,571 s at 8 threads for the same 57 iterations that took 1,125 s in run clean_rebuild_14, the top's clock tree 750 s against 405 s, and the top's detailed route 9,026 s against 3,746 s. At that pace the ECO stage, which took 4,592 s in run clean_rebuild_14, needs about three hours.
+On this machine the bank's detailed route took 2,571 s at 8 threads (57 iterations) for the layout whose route took 1,125 s in run clean_rebuild_14, the top's clock tree 750 s against 405 s, and the top's detailed route 9,026 s against 3,746 s. At that pace the ECO stage, which took 4,592 s in run clean_rebuild_14, needs about three hours.
 
 What went unchecked
 -------------------
