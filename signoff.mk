@@ -140,13 +140,16 @@ memory-pads:
 
 # Map the drc windows checked so far
 # The lists in runs/ were written by drawn_windows.py --save from every drc draw on the final layouts, since the
-# draws take hours. The bank's DEF is the one that its sign-off run writes. The top's lists are of the layouts of
-# runs saone_amo_09 and saone_amo_10, which are no longer built, so their logic cells are not counted; the new
-# layout has the same floorplan and bank placements, and holds the same bank GDS, so their draws still count for
-# the bank's own shapes.
+# draws take hours. The bank's DEF is the one that its sign-off run writes. runs/drc_windows_top.txt is of the
+# current top layout, whose DEF gives the logic cells in the undrawn windows. The other top lists are of the
+# layouts of runs saone_amo_09 and saone_amo_10, which are no longer built, so their logic cells are not counted;
+# the current layout has the same floorplan and bank placements, and holds the same bank GDS, so their draws
+# still count for the bank's own shapes.
 .PHONY: drc-windows
 drc-windows:
 	$(PYTHON_EXE) tests/drc/drawn_windows.py runs/drc_windows_bank.txt --def build/signoff/amo_bank/layout/final.def
+	$(PYTHON_EXE) tests/drc/drawn_windows.py runs/drc_windows_top.txt --gds build/saone_amo/6_final.gds \
+	  --def build/saone_amo/6_final.def --bank-windows runs/drc_windows_bank.txt
 	$(PYTHON_EXE) tests/drc/drawn_windows.py runs/drc_windows_top_10.txt --gds build/saone_amo/6_final.gds \
 	  --bank-windows runs/drc_windows_bank.txt
 	$(PYTHON_EXE) tests/drc/drawn_windows.py runs/drc_windows_top_09.txt runs/drc_windows_top_10.txt --gds build/saone_amo/6_final.gds \

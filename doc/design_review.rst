@@ -51,12 +51,12 @@ The plan was reviewed before design work began by readers who had only the requi
      - The only installed memory models had other pins and ORed writes.
      - medium
      - The project's own 1R1W models with the Liberty's pins, a masked write, an unknown same-row read and a plusarg fault.
-     - ``bist`` and ``bist_fault`` on RTL, and the netlist BIST script on assembled netlists: synthesized, placed, and the routed bank in the routed top after its ECO stage (runs saone_amo_06, saone_amo_07, saone_amo_09 and saone_amo_10: 1,420 cycles, faults in banks 0, 2 and 3 flagged, and in bank 1 too on the layouts of runs saone_amo_09 and saone_amo_10).
+     - ``bist`` and ``bist_fault`` on RTL, and the netlist BIST script on assembled netlists: synthesized, placed, and the routed bank in the routed top after its ECO stage (runs saone_amo_06, saone_amo_07, saone_amo_09, saone_amo_10 and saone_amo_11: 1,420 cycles, faults in banks 0, 2 and 3 flagged, and in bank 1 too on the layouts of runs saone_amo_09, saone_amo_10 and saone_amo_11).
    * - R9
      - The first IR-drop split of 0.8% in a bank and 2.2% at the top left the top short.
      - medium
      - 0.5% inside a bank and 2.5% at the top, fed from bumps at about 50 um for each rail.
-     - Sign-off's drop check with the bump pads as sources: 0.43% in the bank (run amo_bank_06) and 2.40% on VDD and 1.58% on VSS at the top (runs saone_amo_06, saone_amo_07, saone_amo_09 and saone_amo_10).
+     - Sign-off's drop check with the bump pads as sources: 0.43% in the bank (run amo_bank_06) and 2.40% on VDD and 1.58% on VSS at the top (runs saone_amo_06, saone_amo_07, saone_amo_09, saone_amo_10 and saone_amo_11).
    * - C1
      - A bank that grants its initial credits after every clear pass gives the spine 18 credits for 9 places after a BIST run, and a later stall overflows the queue.
      - high

@@ -724,4 +724,4 @@ Two statements were added to the specifications after the freeze, both describin
 Open work
 ---------
 
-The bank partition is signed off (run amo_bank_06, and again on the same layout in run signoff_08). The top level is routed to GDS and repaired by its ECO stage, with the spine's chains stitched by clock gate, the port registers' leaves hung at the mean (run saone_amo_09_port_leaves_all) and the slow clock leaves split (run saone_amo_10_clock_leaves). Its sign-off run passes every check but drc, with setup +18.0 ps at SS, hold +6.4 ps at FF and port skew 38.0 ps, and flat timing across both levels, the clock pin slew at the slow and fast corners, the netlist BIST of the assembled routed netlists and the scan shift of all 92 chains pass on that layout. A ``make signoff`` from a fresh checkout rebuilt the layouts of both levels file for file, with the clock leaves split (run clean_rebuild_14). That layout was built with constraints that timed the ends of the ``pclk`` scan chain against ``clk``. They are now timed against ``pclk`` in every mode, and the top is being laid out again from these constraints (run saone_amo_11_chain_ends); it is routed in detail, and its ECO stage and sign-off run are still to come. The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the bank's memory grid pads read as M4 width and spacing markers there. That is a fault of the sign-off command, and ``signoff/pending`` lists it with ``make memory-pads`` standing in. The drc of each level checks a sample of its 10 um windows, and ``make drc-windows`` maps the windows that the draws on the final layouts have reached. You should expect the thin setup and hold margins to move when the top is rebuilt.
+The bank partition is signed off (run amo_bank_06, and again on the same layout in runs signoff_08 and saone_amo_11). The top level is routed to GDS and repaired by its ECO stage, with the spine's chains stitched by clock gate, the port registers' leaves hung at the mean (run saone_amo_09_port_leaves_all) and the slow clock leaves split (run saone_amo_10_clock_leaves). The ends of the ``pclk`` scan chain are timed against ``pclk`` in every mode (run saone_amo_11_chain_ends). On that layout the top's sign-off run passes every check but drc, with setup +15.3 ps at SS, hold +6.0 ps at FF and port skew 41.7 ps. Flat timing across both levels, the clock pin slew at the slow and fast corners, the netlist BIST of the assembled routed netlists and the scan shift of all 92 chains pass on that layout. The top's drc reads the kit's memories inside the bank's GDS as empty cells, so the bank's memory grid pads read as M4 width and spacing markers there. That is a fault of the sign-off command, and ``signoff/pending`` lists it with ``make memory-pads`` standing in. The drc of each level checks a sample of its 10 um windows, and ``make drc-windows`` maps the windows that the draws on the final layouts have reached. You should expect the thin setup and hold margins to move when the top is rebuilt.

@@ -91,3 +91,7 @@ saone_amo_11_chain_ends,top,grt,10.7,0.0,-0.5,0,,,c484315,2026-12-27,slow corner
 saone_amo_11_chain_ends,top,chain-end-early,,,149.2,,,,7840675,2026-12-27,shift hold at scan_out[91] on the global-routed top with estimated wires: SS +149.2 and FF +64.8 against pclk; -132.2 and -79.7 against clk without the hold exception
 saone_amo_11_chain_ends,top,route,15.6,,17.7,,0,,c484315,2026-12-27,slow corner on the ECO stage's extraction before its repairs; fast hold 5.8; 5 pins over the slew limit (334.1 ps); detailed route 9026 s at 8 threads
 saone_amo_11_chain_ends,top,chain-end-routed,,,145.2,,,,7840675,2026-12-27,shift hold at scan_out[91] on the routed top before the ECO stage: SS +145.2 and FF +63.2 against pclk; -107.4 and -67.6 against clk without the hold exception; scan_in[91] +39.3 and +11.6
+saone_amo_11_chain_ends,top,eco,15.3,0.0,6.0,,0,,c484315,2026-12-28,fast hold at FF; slow hold 16.7; 70 nets buffered, 4 clock nets split, 119 cells added or resized, 28438 nets routed again in 11717 s at 8 threads
+saone_amo_11_chain_ends,top,signoff,15.3,0,6.0,0,672,4492,c484315,2026-12-28,SIGNOFF OPEN with only the drc tool rows after a run with --record (excepted endpoints 366 to 354); port skew 41.7 ps; IR 2.40% VDD; every script passes
+saone_amo_11_chain_ends,top,chain-end-hold,,,147.7,,,,c484315,2026-12-28,shift hold at scan_out[91] on the signed-off top: SS +147.7 and FF +64.1 against pclk; -100.2 and -64.3 against clk without the hold exception; scan_in[91] +40.0 and +12.0
+saone_amo_11_chain_ends,top,drc,,,,,,,c484315,2026-12-28,default draw and seeds 36 39 on the new GDS; only the memory pad rules (668/4, 1048/4, 588/0 markers) all inside memories; 168 of 529 windows

@@ -21,16 +21,16 @@ saone_amo,bench_atomics_per_cycle,1
 saone_amo,bench_bist_cycles,1420
 saone_amo,bench_cycles,4895
 saone_amo,bench_passthrough_latency_cycles,2
-saone_amo,cell_area_um2,4490.52
+saone_amo,cell_area_um2,4491.84
 saone_amo,core_area_um2,48993.7
 saone_amo,die_area_um2,50924.8
-saone_amo,excepted_endpoints,366
+saone_amo,excepted_endpoints,354
 saone_amo,exceptions,20
-saone_amo,hold_slack_ns,0.006435
+saone_amo,hold_slack_ns,0.005976
 saone_amo,max_delays_ns,11
 saone_amo,period_ns,1
-saone_amo,power_mw,246.48
-saone_amo,setup_slack_ns,0.018027
+saone_amo,power_mw,246.468
+saone_amo,setup_slack_ns,0.015292
 saone_amo,synth_cells,22585
 saone_amo,timed_endpoints,48111
-saone_amo,wire_length_um,400925
+saone_amo,wire_length_um,400833
