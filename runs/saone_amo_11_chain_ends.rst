@@ -239,7 +239,7 @@ Global routing ended with no overflow. Its one hold miss, -0.5 ps at SS in func,
    eco: before, slow wns 15.6 ps, worst hold 17.7 ps
    eco: before, fast wns 263.1 ps, worst hold 5.8 ps
 
-with five pins over the 320 ps slew limit (worst 334.1 ps at ``output6958/A``). It buffered 70 routed nets near the slew limit, split the same three spine clock leaves and one delay net as in run saone_amo_10, and added or resized 119 cells in its repairs. The session that ran it ended during its full reroute, and ``make top THREADS=8`` in the next session, at commit 3b28268 with the same flow files, started again from the saved route database, which the stage stamps showed unchanged. The stage made the same edits and ended::
+with five pins over the 320 ps slew limit (worst 334.1 ps at ``output6958/A``). It buffered 70 routed nets near the slew limit, split the same three spine clock leaves and one delay net as in run saone_amo_10, and added or resized 119 cells in its repairs. The session that ran it ended during its full reroute, and ``make top THREADS=8`` in the next session, at commit 3b28268 with the same flow files, started again from the saved route database, which the stage stamps showed unchanged. The stage again buffered 70 nets, split the same four clock nets and added or resized 119 cells, and ended::
 
    eco: 28438 nets to route again
    eco: 0 router violations left
@@ -263,7 +263,7 @@ The top's sign-off run
            fail excepted_endpoints: 354, recorded as 366 (within 0.02)
    SIGNOFF FAIL saone_amo (not signed off): 28 passed; failed: record; open: drc; not applicable: frozen, antenna, rebuilt, faults
 
-The exceptions now cover 354 endpoints where they covered 366 on the layout of run saone_amo_10: the hold exceptions between ``clk`` and ``pclk`` no longer reach the ends of the ``pclk`` chain. That is the change that this run makes, so the run was repeated with ``--record``, which writes the new figures to ``runs/signoff.csv``:
+The exceptions cover 354 endpoints where they covered 366 on the layout of run saone_amo_10. The constraints narrowed the hold exceptions between ``clk`` and ``pclk`` to the functional crossings, and the layout was built again, so the count was expected to move; the 12 endpoints were not traced one by one. The run was repeated with ``--record``, which writes the new figures to ``runs/signoff.csv``:
 
 ``signoff run signoff/saone_amo.toml --out build/signoff/saone_amo_rec -j 6 --record``, on the same final layout::
 
